@@ -1,0 +1,168 @@
+Ludwigite-QP design review
+==========================
+
+The plan was reviewed before design work by reading it against the
+requirements and working concrete cases through it. A second reading added
+cases S1 to S6. Each finding below names the failing case, its severity, the
+fix, and the test or run that covers it. The status column says whether that
+test or run has been run on the design and what it gave.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by, status
+   * - R1
+     - Three 1x1 quads end a stream and open a warp that never fills, so it
+       never leaves; a lone 2x2 warp waits while 1x1 quads of another draw
+       keep the other warp cycling.
+     - blocking
+     - A warp idle for ``TIMEOUT`` cycles (default 32) closes partial; the
+       idle count is a register outside the P0 loop.
+     - bench run ``test=timeout``
+   * - R2
+     - 2x1 in one texel and 2x2 in another under one triangle map to one
+       entry with per-rate numbering, and one block's coverage is lost.
+     - blocking
+     - Entry = texel x 8 + coarse quad in the texel; each entry keeps draw
+       and rate, and a mismatch emits it.
+     - bench run ``test=alias``
+   * - R3
+     - At 2x1 a fully covered tile opens all 128 entries, and a walk of every
+       entry at the tile end stops input for 128 cycles.
+     - serious
+     - An entry leaves as soon as every lane is full; the walk visits valid
+       entries only.
+     - bench run ``test=coarse_rate`` (figures ``quads_per_cycle_2x1`` and
+       ``_2x2``)
+   * - R4
+     - At ``OPEN_WARPS`` 1 a closed warp keeps its staging set for its eight
+       beats, so a warp leaves every 16 cycles.
+     - serious
+     - The beats move to a one-warp dispatch buffer when the warp closes.
+     - bench run ``test=workload`` at ``OPEN_WARPS`` 1, 2 and 3
+   * - R5
+     - A map write ahead of a return read makes the return path 6 cycles.
+     - minor
+     - The return path is 4 cycles and waits at most one cycle for a write.
+     - bench assertion on return to first select, every run
+   * - R6
+     - A merged quad can hold more primitives than the beat can name.
+     - blocking (final revision)
+     - The beat carries a primitive for each lane (see S5).
+     - final revision's bench, three-triangle fan
+   * - R7
+     - After ``rst_n`` alone the ``clk`` copy of the configuration is lost and
+       the rate ring is out of step with the rate source.
+     - serious
+     - The configuration loop resends everything after ``rst_n``; inputs stay
+       not ready until it lands; quads before each slice's first tile start
+       are dropped.
+     - bench run ``test=reset``
+   * - R8
+     - A ready output from a flop with a synchronous reset stays high for one
+       edge after the reset asserts, and a word is lost.
+     - serious
+     - Every ready and valid output is gated by its domain's asynchronously
+       asserted reset.
+     - bench check on every handshake during reset, run ``test=reset``
+   * - R9
+     - The slice row draws 4.1 W/mm2, and a stock grid would drop about 3.3%
+       there against the top's share.
+     - blocking
+     - Pad feeds, M8 and M9 straps at twice the density over the slice row,
+       and the split of 0.5% slice and 2.5% top.
+     - power-grid analysis of the floorplanned top, then sign-off's drop
+       check at both levels
+   * - R10
+     - Chains sized at flops/280 overflow 300 flops in the final revision.
+     - serious
+     - Chains = flops/250, rounded up.
+     - chain check on the placed slice, both revisions
+   * - R11
+     - The port budgets across the slice boundary leave no room for OCV.
+     - minor
+     - The budget table per direction in the design plan.
+     - flat timing at SS on ``u_slice3``'s ``ssel`` and ``u_slice0``'s
+       ``disp`` pairs
+   * - R12
+     - Hold buffers on 1,632 SRAM inputs per slice are missing from the size
+       and sit in the routing hot spot.
+     - serious
+     - SRAM clock pins 40 ps early; the outline sized after the clock tree
+       and hold repair.
+     - hold-buffer count and utilization of the slice trial
+   * - R13
+     - The rasterizer and rate words in the south strip nearly double its
+       worst crossing.
+     - minor
+     - Those words climb over ``u_slice0`` on M7 and run east in the north
+       strip.
+     - global route of the floorplanned top, overflow in the south strip
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by, status
+   * - S1
+     - A 2x2 quad waits in the buffer while a 1x1 quad of a later primitive
+       over the same pixels is packed first, so the blend unit gets the
+       primitives in the wrong order. The same happens between rates and
+       between open warps.
+     - serious
+     - A quad first emits older overlapping entries of its texel; a quad
+       joining a warp first closes any other open warp that overlaps it;
+       cores return warps in order.
+     - bench run ``test=overlap``
+   * - S2
+     - After ``rst_n`` alone a core still returns a warp dispatched before
+       the reset, and the row is then shared by two warps.
+     - serious
+     - The cores are reset with ``rst_n`` and drop their partial and
+       in-flight warps and credits (interface specification, section
+       Resets).
+     - bench run ``test=reset`` with core models that follow that rule
+   * - S3
+     - With a read waiting on every return, a delayed map write is blocked
+       again and holds the staging set.
+     - serious
+     - The write goes first; writes are at least 8 cycles apart, so a read
+       waits at most one cycle.
+     - bench assertion on return to first select; run ``test=workload``
+       with one-quad warps returning every cycle
+   * - S4
+     - In the final revision a merge decided on a primitive's first fine
+       quad splits that primitive when its later quad overlaps.
+     - serious (final revision)
+     - The other primitives' lanes leave alone and the arriving primitive
+       keeps its lanes (design plan, section Final revision).
+     - final revision's bench
+   * - S5
+     - Three primitives meet in one coarse quad, and the frozen beat can name
+       only two.
+     - blocking (final revision)
+     - The beat carries a 10-bit primitive for each lane, and the draw, rate
+       and tile travel once a warp in a 5-bit header field.
+     - beat format checked in every bench run
+   * - S6
+     - A draw-table entry is rewritten while an old quad of that draw waits,
+       and an APB write completes before ``clk`` uses it.
+     - serious
+     - ``DRAW_BUSY`` and ``FLUSH`` let software drain a draw; a write
+       completes only once ``clk`` uses it.
+     - bench run ``test=flush``
