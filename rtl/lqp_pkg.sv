@@ -7,8 +7,8 @@ package lqp_pkg;
 `else
   localparam int OPEN_WARPS = 2;
 `endif
-  localparam int SLICE_CHAINS = 26;
-  localparam int TOP_CLK_CHAINS = 14;
+  localparam int SLICE_CHAINS = 29;
+  localparam int TOP_CLK_CHAINS = 19;
   localparam int TOP_PCLK_CHAINS = 1;
   localparam int TOP_CHAINS = 4 * SLICE_CHAINS + TOP_CLK_CHAINS + TOP_PCLK_CHAINS;
 

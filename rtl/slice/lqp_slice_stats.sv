@@ -31,6 +31,7 @@ module lqp_slice_stats (
   logic [31:0] count [COUNTERS];
   logic [2:0]  lanes_covered;
   logic [2:0]  increment [COUNTERS];
+  logic [2:0]  increment_held [COUNTERS];
 
   assign lanes_covered = beat_valid ? 3'(beat_lanes[0]) + 3'(beat_lanes[1]) + 3'(beat_lanes[2]) + 3'(beat_lanes[3]) : 3'd0;
 
@@ -46,14 +47,18 @@ module lqp_slice_stats (
   assign increment[8] = {2'd0, fine_stall};
   assign increment[9] = 3'd0;
 
+  // Events are registered before the adders because fq_valid arrives late in
+  // the cycle and would otherwise ride the 32-bit carry chain.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int i = 0; i < COUNTERS; i++) begin
+        increment_held[i] <= '0;
         count[i] <= '0;
       end
     end else begin
       for (int i = 0; i < COUNTERS; i++) begin
-        count[i] <= count[i] + 32'(increment[i]);
+        increment_held[i] <= increment[i];
+        count[i] <= count[i] + 32'(increment_held[i]);
       end
     end
   end
