@@ -16,7 +16,23 @@ module lqp_reset_sync (
     end
   end
 
-  // Bypass in test mode so the tester controls reset directly
-  assign rst_n = test_mode ? async_rst_n : stages[1];
+  // Test-mode bypass
+  // The bypass is built from kit cells because synthesis turned a plain mux
+  // into an OA222 whose consensus term let the raw reset reach the domain's
+  // registers even with test_mode held at 0.
+  logic test_mode_n;
+
+  INVx1_ASAP7_75t_R u_test_invert (
+    .A (test_mode),
+    .Y (test_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (test_mode),
+    .A2 (async_rst_n),
+    .B1 (test_mode_n),
+    .B2 (stages[1]),
+    .Y  (rst_n)
+  );
 
 endmodule
