@@ -192,9 +192,11 @@ and nets. The SRAMs have typical views only, so their instances carry a 10%
 derate, and their 218 ps clock-to-output reads about 240 ps. That leaves F2
 about 700 ps after the SRAM data for forwarding and the decisions.
 
-A slice output register reaches its pin within 130 ps, and a slice input
-reaches its first register within 180 ps. The top gets the rest of each port
-path, less 5% for OCV.
+A slice output register reaches its pin within 180 ps, and a slice input
+reaches its first register within 180 ps. The output share is that large
+because the scan flop's inverted output, the polarity inverter, the reset gate
+and the port buffer alone took 174 ps at the first placement. The top gets the
+rest of each port path, less 5% for OCV.
 
 .. list-table::
    :header-rows: 1
@@ -207,8 +209,8 @@ path, less 5% for OCV.
    * - ``ssel*_data``, ``ssel*_valid``
      - out
      - 1111 - 35 - 555 = 521 ps
-     - 130
-     - 330
+     - 180
+     - 310
    * - ``ssel*_ready``
      - in
      - 521 ps
@@ -217,8 +219,8 @@ path, less 5% for OCV.
    * - ``disp*_data``, ``disp*_valid``
      - out
      - 631 ps
-     - 130
-     - 460
+     - 180
+     - 420
    * - ``disp*_credit``
      - in
      - 631 ps
@@ -232,11 +234,11 @@ path, less 5% for OCV.
    * - ``wret*_ready``
      - out
      - 686 ps
-     - 130
-     - 510
+     - 180
+     - 470
 
 The worst ``ssel`` wire, from ``u_slice3`` to the west end of the select pins,
-is about 450 um, or about 210 ps repeated on M4 or M6 at SS, within the 330 ps
+is about 450 um, or about 210 ps repeated on M4 or M6 at SS, within the 310 ps
 share. The top's clock tree brings each slice's ``clk`` pin in early by the
 slice's own insertion delay, so that registers on both sides of the boundary
 see the same mean arrival. Flat timing across the levels is the closing check.

@@ -40,7 +40,7 @@ vars = { LQP_MODE = "shift" }
 [[timing.port]]
 name = "*"
 input_ns = [0.0, 0.896]
-output_ns = [0.0, 0.946]
+output_ns = [0.0, 0.896]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 

@@ -46,14 +46,16 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Every slice port meets a top flop or a top port. Of the 1076 ps left after setup
-# uncertainty, a slice input may use 180 ps to its first register (896 ps outside) and a
-# slice output register may use 130 ps to its pin (946 ps outside). fq_*, cfg_* and
-# stat_sel come from top flops and take the same budget.
+# uncertainty, a slice input may use 180 ps to its first register and a slice output
+# register 180 ps to its pin, so 896 ps lie outside either way. An output needs that much
+# because the scan flop's QN, the polarity inverter, the reset gate and the port buffer
+# alone took 174 ps at the first placement. fq_*, cfg_* and stat_sel come from top flops
+# and take the same budget.
 set slice_inputs [get_ports {fq_valid fq_data* cfg_* stat_sel* disp_credit wret_valid wret_data* ssel_ready scan_in*}]
 set slice_outputs [get_ports {fq_ready stat_value* draw_busy* disp_valid disp_data* wret_ready ssel_valid ssel_data* scan_out*}]
 set_input_delay {*}$outside -max 896 $slice_inputs
 set_input_delay {*}$outside -min 0 $slice_inputs
-set_output_delay {*}$outside -max 946 $slice_outputs
+set_output_delay {*}$outside -max 896 $slice_outputs
 set_output_delay {*}$outside -min 0 $slice_outputs
 
 # Reset
