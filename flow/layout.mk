@@ -1,0 +1,87 @@
+# Floorplan, scan and placement of the slice and the top
+# Included after tools/tools.mk, which defines PNR and OPENROAD
+
+LAYOUT_DIR ?= build/layout
+SLICE_LAYOUT := $(LAYOUT_DIR)/lqp_slice
+TOP_LAYOUT := $(LAYOUT_DIR)/lqp_top
+SLICE_NETLIST ?= build/synth/lqp_slice/lqp_slice.v
+TOP_NETLIST ?= build/synth/lqp_top/lqp_top.v
+SLICE_SDC ?= flow/constraints/lqp_slice.sdc
+TOP_SDC ?= flow/constraints/lqp_top.sdc
+COMMON_SCRIPTS := flow/platform.tcl flow/pins.tcl $(wildcard flow/scan/*.tcl) rtl/lqp_pkg.sv
+SLICE_SCRIPTS := $(COMMON_SCRIPTS) $(wildcard flow/slice/*.tcl) flow/pdn/slice.tcl
+TOP_SCRIPTS := $(COMMON_SCRIPTS) flow/slice/settings.tcl $(wildcard flow/top/*.tcl) flow/pdn/top.tcl
+PICTURES := doc/pictures
+
+slice_env = LQP_RESULTS=$(SLICE_LAYOUT) LQP_NETLIST=$(SLICE_NETLIST) LQP_SDC=$(SLICE_SDC)
+top_env = LQP_RESULTS=$(TOP_LAYOUT) LQP_NETLIST=$(TOP_NETLIST) LQP_SDC=$(TOP_SDC) LQP_SLICE_VIEWS=$(SLICE_LAYOUT)
+check_slice = LQP_LEVEL=slice LQP_DEF=$(SLICE_LAYOUT)/2_place.def
+check_top = LQP_LEVEL=top LQP_DEF=$(TOP_LAYOUT)/2_place.def LQP_SLICE_LEF=$(SLICE_LAYOUT)/lqp_slice.lef
+
+# Runs one layout step and shows the end of its log if it fails
+define layout_step
+	@mkdir -p $(@D)
+	$(1) $(PNR) -exit $(2) > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+endef
+
+.PHONY: place-slice place-top power-top strip-route-top
+.PHONY: check-floorplan check-floorplan-slice check-floorplan-top check-floorplan-bad layout-pictures
+
+# Slice: floorplan with scan flops, placement with stitched chains, then the views for the top
+$(SLICE_LAYOUT)/1_floorplan.odb: $(SLICE_NETLIST) $(SLICE_SDC) $(SLICE_SCRIPTS)
+	$(call layout_step,$(slice_env),flow/slice/floorplan.tcl,$(SLICE_LAYOUT)/1_floorplan.log)
+
+$(SLICE_LAYOUT)/2_place.odb: $(SLICE_LAYOUT)/1_floorplan.odb
+	$(call layout_step,$(slice_env),flow/slice/place.tcl,$(SLICE_LAYOUT)/2_place.log)
+
+$(SLICE_LAYOUT)/lqp_slice.lef: $(SLICE_LAYOUT)/2_place.odb
+	$(call layout_step,$(slice_env),flow/slice/abstract.tcl,$(SLICE_LAYOUT)/3_abstract.log)
+
+place-slice: $(SLICE_LAYOUT)/lqp_slice.lef
+
+# Top
+$(TOP_LAYOUT)/1_floorplan.odb: $(TOP_NETLIST) $(TOP_SDC) $(SLICE_LAYOUT)/lqp_slice.lef $(TOP_SCRIPTS)
+	$(call layout_step,$(top_env),flow/top/floorplan.tcl,$(TOP_LAYOUT)/1_floorplan.log)
+
+$(TOP_LAYOUT)/1_power.log: $(TOP_LAYOUT)/1_floorplan.odb
+	$(call layout_step,$(top_env),flow/top/power.tcl,$(TOP_LAYOUT)/1_power.log.new)
+	mv $(TOP_LAYOUT)/1_power.log.new $@
+
+$(TOP_LAYOUT)/2_place.odb: $(TOP_LAYOUT)/1_floorplan.odb
+	$(call layout_step,$(top_env),flow/top/place.tcl,$(TOP_LAYOUT)/2_place.log)
+
+$(TOP_LAYOUT)/3_groute.odb: $(TOP_LAYOUT)/2_place.odb
+	$(call layout_step,$(top_env),flow/top/route_strip.tcl,$(TOP_LAYOUT)/3_groute.log)
+
+place-top: $(TOP_LAYOUT)/2_place.odb
+power-top: $(TOP_LAYOUT)/1_power.log
+strip-route-top: $(TOP_LAYOUT)/3_groute.odb
+
+# Floorplan and scan targets of the placed levels
+check-floorplan: check-floorplan-slice check-floorplan-top
+
+check-floorplan-slice: $(SLICE_LAYOUT)/2_place.odb
+	$(check_slice) $(OPENROAD) -exit flow/checks/check_layout.tcl
+
+check-floorplan-top: $(TOP_LAYOUT)/2_place.odb
+	$(check_top) $(OPENROAD) -exit flow/checks/check_layout.tcl
+
+# The check must fail on a slice with one map SRAM facing the die edge
+check-floorplan-bad: $(SLICE_LAYOUT)/2_place.odb
+	LQP_DEF=$(SLICE_LAYOUT)/2_place.def LQP_BAD_DEF=$(SLICE_LAYOUT)/flipped.def \
+	  $(OPENROAD) -exit flow/checks/flip_macro.tcl > $(SLICE_LAYOUT)/flipped.log 2>&1
+	if LQP_LEVEL=slice LQP_DEF=$(SLICE_LAYOUT)/flipped.def $(OPENROAD) -exit flow/checks/check_layout.tcl \
+	  > $(SLICE_LAYOUT)/flipped_check.log 2>&1; then echo "the check passed a flipped SRAM"; exit 1; fi
+	grep "FAIL  map-sram-orientation" $(SLICE_LAYOUT)/flipped_check.log
+
+# Pictures for the documents
+layout-pictures: $(SLICE_LAYOUT)/2_place.odb $(TOP_LAYOUT)/2_place.odb
+	mkdir -p $(PICTURES)
+	QT_QPA_PLATFORM=offscreen LQP_DEF=$(SLICE_LAYOUT)/2_place.def LQP_PICTURE=$(PICTURES)/slice_placed.png \
+	  $(OPENROAD) -exit flow/pictures.tcl
+	QT_QPA_PLATFORM=offscreen LQP_DEF=$(SLICE_LAYOUT)/1_floorplan.def LQP_SHOW_GRID=1 \
+	  LQP_PICTURE=$(PICTURES)/slice_grid.png $(OPENROAD) -exit flow/pictures.tcl
+	QT_QPA_PLATFORM=offscreen LQP_DEF=$(TOP_LAYOUT)/2_place.def LQP_EXTRA_LEF=$(SLICE_LAYOUT)/lqp_slice.lef \
+	  LQP_AREA="0 110 120 175" LQP_PICTURE=$(PICTURES)/top_placed_northwest.png $(OPENROAD) -exit flow/pictures.tcl
+	QT_QPA_PLATFORM=offscreen LQP_DEF=$(TOP_LAYOUT)/1_floorplan.def LQP_EXTRA_LEF=$(SLICE_LAYOUT)/lqp_slice.lef \
+	  LQP_SHOW_GRID=1 LQP_PICTURE=$(PICTURES)/top_grid.png $(OPENROAD) -exit flow/pictures.tcl

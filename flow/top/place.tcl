@@ -1,0 +1,87 @@
+# Top placement
+
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+set results $::env(LQP_RESULTS)
+source $flow_dir/platform.tcl
+source $flow_dir/slice/settings.tcl
+source $flow_dir/top/settings.tcl
+set_thread_count 4
+
+read_lef $::env(LQP_SLICE_VIEWS)/lqp_slice.lef
+read_liberty $::env(LQP_SLICE_VIEWS)/lqp_slice_slow.lib
+read_db $results/1_floorplan.odb
+read_sdc $::env(LQP_SDC)
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $top_signal_layers -clock $top_clock_layers
+set_wire_rc -clock -layer M5
+
+# The slice buses run hundreds of microns on M4 and M6. The platform's signal estimate,
+# near M3's resistance, makes repair string a buffer every 15 um along them.
+set_wire_rc -signal -layer M4
+
+# Inclusive regions: the input registers at the west end of the south strip, each fq stage above its slice
+source $flow_dir/regions.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set strip_top [expr {$south_strip - $macro_halo}]
+hold_in_region input_stage [list $top_core_margin $top_core_margin $input_stage_width $strip_top] \
+  [insts_matching $input_stage_cells]
+
+set north_edge [expr {$south_strip + $die_height + $macro_halo}]
+set band_top [expr {$north_edge + $fq_band_height}]
+foreach index {0 1 2 3} {
+  set box [[$block findInst u_slice$index] getBBox]
+  hold_in_region fq_stage$index [list [expr {[$box xMin] / double($dbu)}] $north_edge [expr {[$box xMax] / double($dbu)}] $band_top] \
+    [insts_matching [list [format $fq_stage_cells $index]]]
+}
+
+# Soft blockages keep the top's logic out of the south strip and the channels, which belong
+# to the slice buses. Repair may still put its repeaters there.
+set slice_boxes [lmap index {0 1 2 3} {[$block findInst u_slice$index] getBBox}]
+set bus_areas [list [list $input_stage_width $top_core_margin [expr {$top_width - $top_core_margin}] $strip_top]]
+for {set index 1} {$index < 4} {incr index} {
+  set west [lindex $slice_boxes [expr {$index - 1}]]
+  set east [lindex $slice_boxes $index]
+  lappend bus_areas [list [expr {[$west xMax] / double($dbu)}] $strip_top [expr {[$east xMin] / double($dbu)}] $north_edge]
+}
+lappend bus_areas [list $top_core_margin $strip_top [expr {[[lindex $slice_boxes 0] xMin] / double($dbu)}] $north_edge]
+lappend bus_areas [list [expr {[[lindex $slice_boxes 3] xMax] / double($dbu)}] $strip_top [expr {$top_width - $top_core_margin}] $north_edge]
+foreach box $bus_areas {
+  lassign $box x0 y0 x1 y1
+  set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+  $blockage setSoft
+}
+
+# First placement, then chains by location
+global_placement -density 0.5 -pad_left 1 -pad_right 1
+set scan_domains $top_scan_domains
+source $flow_dir/scan/stitch.tcl
+global_connect
+write_db $results/2_1_global.odb
+
+# Timing-driven placement of the stitched netlist
+global_placement -incremental -timing_driven -density 0.5 -pad_left 1 -pad_right 1
+
+# A buffer at every port drives the last stretch of the slice buses, which repair
+# otherwise leaves to a repeater far from the pin. Sign-off wants one there too.
+buffer_ports -inputs -outputs
+estimate_parasitics -placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0
+detailed_placement
+check_placement -verbose
+write_db $results/2_place.odb
+write_def $results/2_place.def
+write_verilog $results/2_place.v
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} > $results/2_place_paths.rpt
+report_checks -path_delay max -group_path_count 100 -endpoint_path_count 1 -format end > $results/2_place_ends.rpt
+report_checks -path_delay min -group_path_count 3 > $results/2_place_hold.rpt
+report_design_area

@@ -1,0 +1,70 @@
+# Top floorplan
+
+set top_design lqp_top
+set slice_gap 12.0
+set max_channel 12.0
+set south_strip 22.14
+set north_strip 50.22
+set top_core_margin 1.08
+set top_width [expr {2 * $slice_gap + 4 * $die_width + 3 * $slice_gap}]
+set top_height [expr {$south_strip + $die_height + $north_strip}]
+set top_utilization_limit 40
+
+# Rate SRAMs at the west end of the north strip, pins facing the rate logic between them
+set rate_master fakeram_256x64
+set rate_orient {MY R0}
+set rate_x {24.0 80.72}
+
+# Pins: the wide buses on the south edge at one pitch, the rest on the north edge
+set top_pin_span_south [list 2.0 [expr {$top_width - 2.0}]]
+set top_pin_span_north [list 100.0 [expr {$top_width - 100.0}]]
+set top_north_pins {
+  scan_in* scan_en test_mode pclk presetn apb_psel apb_penable apb_pwrite apb_paddr*
+  apb_pwdata* apb_prdata* apb_pready apb_pslverr clk rst_n scan_out*
+}
+
+# South order: rasterizer and rate words, then sample selects, warp returns and dispatch
+# beats, the four cores interleaved a byte at a time with each bus's control bits beside byte 0
+proc south_pin_order {} {
+  set order [port_names {rast_valid rast_ready rast_data* rtex_valid rtex_ready rtex_data*}]
+  foreach {bus width controls} {ssel 96 {valid ready} wret 40 {valid ready} disp 64 {valid credit}} {
+    for {set byte 0} {$byte < $width / 8} {incr byte} {
+      for {set core 0} {$core < 4} {incr core} {
+        if {$byte == 0} {
+          foreach control $controls {
+            lappend order ${bus}${core}_$control
+          }
+        }
+        for {set bit [expr {8 * $byte}]} {$bit < 8 * $byte + 8} {incr bit} {
+          lappend order "${bus}${core}_data\[$bit\]"
+        }
+      }
+    }
+  }
+  return $order
+}
+
+# Routing and supply
+set top_signal_layers M2-M7
+set top_clock_layers M4-M7
+
+# Power mesh on M8 and M9, twice the density of the reference mesh (straps every 20 um)
+set mesh_width 1.6
+set mesh_pitch 10.0
+if {[info exists ::env(LQP_MESH_PITCH)]} {
+  set mesh_pitch $::env(LQP_MESH_PITCH)
+}
+
+# Scan: the top's own chains, clk first, then pclk
+set package [open [file dirname [file dirname [file normalize [info script]]]]/../rtl/lqp_pkg.sv]
+set package_text [read $package]
+close $package
+regexp {TOP_CLK_CHAINS = (\d+);} $package_text -> top_clk_chains
+regexp {TOP_PCLK_CHAINS = (\d+);} $package_text -> top_pclk_chains
+set top_scan_domains [list clk $top_clk_chains pclk $top_pclk_chains]
+
+# Register stages held near their pins and slices
+set input_stage_cells {u_rast_in.* u_rate_unit.in_word* u_rate_unit.in_valid*}
+set input_stage_width 206.0
+set fq_stage_cells {u_distributor.g_slice\\\[%d\\\].stage_*}
+set fq_band_height 5.4
