@@ -1,0 +1,111 @@
+Runs
+====
+
+Each row is one layout run of the base revision. Timing is at SS (0.63 V,
+100 C) with 5% OCV and 35 ps of setup uncertainty, and the clocks are still
+ideal, since no run has a clock tree yet. Hold is therefore only a first
+look. Area is the layout's design area, macros included, and utilization is
+the standard cells (taps and buffers included) over the core less the
+macros. No run is detail-routed, so there is no DRC count yet. Synthesis
+runs are in ``synthesis.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - netlist
+     - stage
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+   * - `slice-1 <slice_place.rst>`_
+     - first synthesis, 24,188 cells
+     - placed
+     - -280.6
+     - -91.6
+     - -12.1
+     - not routed
+     - not routed
+     - 11,910 (49.9%)
+   * - `slice-2 <slice_place.rst>`_
+     - committed RTL, 23,908 cells
+     - placed
+     - -162.9
+     - -38.7
+     - -11.8
+     - not routed
+     - not routed
+     - 11,894 (49.7%)
+   * - `slice-3 <slice_place.rst>`_
+     - committed RTL, port buffers
+     - placed
+     - -166.2
+     - -42.6
+     - +13.0
+     - not routed
+     - not routed
+     - 11,890 (49.7%)
+   * - `top-1 <top_place.rst>`_
+     - first synthesis
+     - placed / global route
+     - -703.8 / -652.5
+     - -67.8 / -75.9
+     - not kept
+     - 82,949
+     - not routed
+     - 74,925
+   * - `top-2 <top_place.rst>`_
+     - committed RTL
+     - placed / global route
+     - -506.6 / -651.7
+     - -36.9 / -117.4
+     - not kept
+     - 23,816
+     - not routed
+     - 75,323
+   * - `top-3 <top_place.rst>`_
+     - committed RTL
+     - placed / global route
+     - -161.0 / -305.3
+     - -14.7 / -18.5
+     - -7.5
+     - 36,979
+     - not routed
+     - 75,658 (10.8%)
+   * - `top-4 <top_place.rst>`_
+     - committed RTL
+     - placed / global route
+     - -84.2 / -171.1
+     - -1.0 / -6.5
+     - +0.05
+     - 39,005
+     - not routed
+     - 75,082 (9.8%)
+   * - `top-5 <top_place.rst>`_
+     - committed RTL, slice-3 views
+     - placed / global route
+     - -112.8 / -195.9
+     - -1.3 / -6.4
+     - +0.17
+     - 46,023
+     - not routed
+     - 75,150 (9.9%)
+   * - `top-power <top_power.rst>`_
+     - committed RTL
+     - floorplan
+     - 
+     - 
+     - 
+     - 
+     - 
+     - IR drop 5.9% VDD, 6.2% VSS
+
+Slice-3 and top-5 are the present state of the flow. "Committed RTL" is the
+RTL at the change that registers the counter events, synthesized with
+``tools/synth.tcl`` into the layout's scratch folder, with 29 chains a slice
+and 19 clk chains and one pclk chain at the top. The floorplan and scan
+check passed on slice-2, slice-3 and top-3 to top-5, and failed as it should
+on a flipped SRAM (`layout_check.rst <layout_check.rst>`_).
