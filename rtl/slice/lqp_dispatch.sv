@@ -22,7 +22,9 @@ module lqp_dispatch (
   input  logic            disp_credit,
 
   output logic            warp_sent,
-  output logic            warp_partial
+  output logic            warp_partial,
+  output logic            beat_loaded,
+  output logic [3:0]      beat_lanes
 );
 
   logic            full;
@@ -31,6 +33,7 @@ module lqp_dispatch (
   logic [3:0]      outstanding;
   logic            start;
   logic            last_beat;
+  logic            credit_returned;
 
   logic            buffer_clk;
   logic [5:0]      buffer_row;
@@ -71,12 +74,22 @@ module lqp_dispatch (
   end
 
   // Credits in use
+  // The credit pulse is registered at the pin, so a freed warp counts one
+  // cycle later, which keeps the port off the send decision.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_returned <= 1'b0;
+    end else begin
+      credit_returned <= disp_credit;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       outstanding <= '0;
-    end else if (start && !(disp_credit && outstanding != 4'd0)) begin
+    end else if (start && !(credit_returned && outstanding != 4'd0)) begin
       outstanding <= outstanding + 4'd1;
-    end else if (!start && disp_credit && outstanding != 4'd0) begin
+    end else if (!start && credit_returned && outstanding != 4'd0) begin
       outstanding <= outstanding - 4'd1;
     end
   end
@@ -121,6 +134,11 @@ module lqp_dispatch (
 
   assign disp_valid = out_valid & rst_n;
   assign disp_data = out_data;
+
+  // Counter events, taken before the output register so that it drives
+  // only the pins
+  assign beat_loaded = start | sending;
+  assign beat_lanes = slot[3:0];
 
   assign warp_sent = start;
   assign warp_partial = start & ~buffer_present[7];

@@ -5,6 +5,9 @@
 // quads or slots with no written sample are skipped. The next row is read as
 // soon as the current warp has loaded its last slot, and a row is freed when
 // its last beat leaves, or right after the read when nothing is left to send.
+// Beats go through a two-entry output buffer whose spare entry is bypassed
+// when empty, so that ssel_ready only pops the buffer and expansion runs on
+// the registered room flag.
 module lqp_expander (
   input  logic          clk,
   input  logic          rst_n,
@@ -24,7 +27,10 @@ module lqp_expander (
 
   output logic          row_free,
   output logic [5:0]    row_free_row,
-  output logic [2:0]    row_free_draw
+  output logic [2:0]    row_free_draw,
+
+  output logic          return_taken,
+  output logic          beat_taken
 );
 
   function automatic logic [1:0] axis_log2(input logic [1:0] field);
@@ -34,9 +40,11 @@ module lqp_expander (
   // Return register
   logic        return_valid;
   logic        accept_ready;
+  logic        accept_ready_pin;
   logic        accept;
   logic [5:0]  return_row;
   logic [31:0] return_lanes;
+  logic        return_discard;
 
   // Row read from the map
   logic        data_valid;
@@ -64,16 +72,25 @@ module lqp_expander (
   logic [3:0]  slot_qy;
   logic [15:0] quads_left;
 
+  // Output buffer
   logic        out_valid;
-  logic [95:0] out_data;
+  logic        out_held;
+  logic [7:0]  out_held_group;
+  logic        out_next;
+  logic [67:0] out_data;
   logic        out_last;
-  logic        advance;
+  logic        spare_valid;
+  logic [67:0] spare_data;
+  logic        room;
+  logic        out_load;
+  logic [67:0] beat_data;
+  logic [67:0] load_data;
   logic        generate_beat;
 
-  assign accept = wret_valid & wret_ready;
-  assign wret_ready = accept_ready & rst_n;
-  assign advance = ~out_valid | ssel_ready;
-  assign generate_beat = slot_valid & advance;
+  assign accept = wret_valid & accept_ready;
+  assign wret_ready = accept_ready_pin & rst_n;
+  assign room = ~spare_valid;
+  assign generate_beat = slot_valid & room;
 
   // Slots of the row just read that keep a written sample
   logic [7:0] slots_found;
@@ -153,13 +170,14 @@ module lqp_expander (
   logic [15:0]  next_quads;
   logic [7:0]   slots_remaining;
 
-  assign slot_frees = ~slot_valid | (advance & final_quad);
+  assign slot_frees = ~slot_valid | (room & final_quad);
   assign continue_warp = generate_beat & final_quad & (slots_left != 8'd0);
-  assign free_last = out_valid & ssel_ready & out_last;
+  assign free_last = out_held & ssel_ready & out_last;
 
-  // A warp with nothing to send skips the slot register, and waits a cycle
-  // when a last beat frees its own row at the same time.
-  assign data_take = data_valid & ((slots_found != 8'd0) ? slot_frees & ~continue_warp : ~free_last);
+  // A warp with nothing to send skips the slot register. It waits while a
+  // last beat sits at the output, because that beat may free its own row in
+  // the same cycle, and ssel_ready is kept off this path.
+  assign data_take = data_valid & ((slots_found != 8'd0) ? slot_frees & ~continue_warp : ~(out_held & out_last));
 
   assign data_start = data_take & (slots_found != 8'd0);
   assign slots_open = data_start ? slots_found : slots_left;
@@ -209,23 +227,28 @@ module lqp_expander (
     if (!rst_n) begin
       return_valid <= 1'b0;
       accept_ready <= 1'b1;
+      accept_ready_pin <= 1'b1;
       data_valid <= 1'b0;
     end else begin
       return_valid <= accept | (return_valid & ~map_read_grant);
       accept_ready <= ~(accept | (return_valid & ~map_read_grant));
+      accept_ready_pin <= ~(accept | (return_valid & ~map_read_grant));
       data_valid <= map_read_grant | (data_valid & ~data_take);
     end
   end
 
-  // Discard clears every lane
+  // The return register loads while it is empty, whether or not a return is
+  // offered, so that each wret_data pin drives a single flop and wret_valid
+  // stays off the enables. Discard clears every lane at the read.
   always_ff @(posedge clk) begin
-    if (accept) begin
+    if (accept_ready) begin
       return_row <= wret_data[lqp_pkg::WR_WARP+:6];
-      return_lanes <= wret_data[lqp_pkg::WR_DISCARD] ? 32'd0 : wret_data[lqp_pkg::WR_LANES+:32];
+      return_lanes <= wret_data[lqp_pkg::WR_LANES+:32];
+      return_discard <= wret_data[lqp_pkg::WR_DISCARD];
     end
     if (map_read_grant) begin
       data_row <= return_row;
-      data_lanes <= return_lanes;
+      data_lanes <= return_discard ? 32'd0 : return_lanes;
     end
   end
 
@@ -268,32 +291,62 @@ module lqp_expander (
     end
   end
 
-  // Output register
+  // Output buffer
+  // out_valid and accept_ready_pin drive only the pins' reset gates, and
+  // their copies serve the logic inside, so that the layout can size them.
+  assign beat_data = {pixel_lanes,
+                      samples,
+                      slot_qy + {2'd0, quad[3:2]},
+                      slot_qx + {2'd0, quad[1:0]},
+                      warp_tile_y,
+                      warp_tile_x,
+                      warp_draw,
+                      warp_row,
+                      final_beat};
+
+  assign out_load = ~out_held | ssel_ready;
+  assign out_next = out_load ? spare_valid | generate_beat : out_held;
+  assign out_last = out_data[0];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
-      out_last <= 1'b0;
-      out_data <= '0;
-    end else if (advance) begin
-      out_valid <= slot_valid;
-      if (slot_valid) begin
-        out_last <= final_beat;
-        out_data <= {28'd0,
-                     pixel_lanes,
-                     samples,
-                     slot_qy + {2'd0, quad[3:2]},
-                     slot_qx + {2'd0, quad[1:0]},
-                     warp_tile_y,
-                     warp_tile_x,
-                     warp_draw,
-                     warp_row,
-                     final_beat};
+      out_held <= 1'b0;
+      out_held_group <= '0;
+      spare_valid <= 1'b0;
+    end else begin
+      out_valid <= out_next;
+      out_held <= out_next;
+      out_held_group <= {8{out_next}};
+      spare_valid <= ~ssel_ready & (spare_valid | (generate_beat & out_held));
+    end
+  end
+
+  // Each group of nine data bits has its own copy of the held flag, so that
+  // ssel_ready drives a few gates and not the whole word. The data may change
+  // while the output is empty.
+  assign load_data = spare_valid ? spare_data : beat_data;
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 68; b++) begin
+      if (ssel_ready || !out_held_group[b / 9]) begin
+        out_data[b] <= load_data[b];
       end
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (generate_beat) begin
+      spare_data <= beat_data;
+    end
+  end
+
   assign ssel_valid = out_valid & rst_n;
-  assign ssel_data = out_data;
+  assign ssel_data = {28'd0, out_data};
+
+  // Counter events
+  assign return_taken = accept;
+  assign beat_taken = out_held & ssel_ready;
 
   // Row release
   always_ff @(posedge clk) begin
@@ -304,8 +357,10 @@ module lqp_expander (
     end
   end
 
+  // The row is picked by the held last beat, not by its pop, to keep
+  // ssel_ready off these bits. Rows of empty warps wait for that beat anyway.
   always_ff @(posedge clk) begin
-    if (free_last) begin
+    if (out_held && out_last) begin
       row_free_row <= out_data[lqp_pkg::SS_WARP+:6];
       row_free_draw <= out_data[lqp_pkg::SS_DRAW+:3];
     end else begin

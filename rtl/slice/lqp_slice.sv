@@ -41,6 +41,28 @@ module lqp_slice (
   assign unused_inputs = ^{cfg_merge_en, scan_en, scan_in};
   assign scan_out = '0;
 
+  // Configuration inputs
+  // These are registered at the pins to meet the port budget. They are static
+  // between draws and the flush is a pulse, so one more cycle is harmless.
+  logic [3:0] credits;
+  logic [7:0] timeout;
+  logic       flush;
+  logic [3:0] counter_select;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credits <= '0;
+      timeout <= '0;
+      flush <= 1'b0;
+      counter_select <= '0;
+    end else begin
+      credits <= cfg_credits;
+      timeout <= cfg_timeout;
+      flush <= cfg_flush;
+      counter_select <= stat_sel;
+    end
+  end
+
   // F0 input stage
   logic        in_valid;
   logic        in_ready;
@@ -130,7 +152,7 @@ module lqp_slice (
     .clk             (clk),
     .rst_n           (rst_n),
     .test_mode       (test_mode),
-    .cfg_flush       (cfg_flush),
+    .cfg_flush       (flush),
     .f1_valid        (f1_valid),
     .f1_ready        (f1_ready),
     .f1_live         (f1_live),
@@ -201,7 +223,7 @@ module lqp_slice (
     .cq_qy          (cq_qy),
     .cq_cover       (cq_cover),
     .cq_prim        (cq_prim),
-    .cfg_timeout    (cfg_timeout),
+    .cfg_timeout    (timeout),
     .load_room      (load_room),
     .load_valid     (load_valid),
     .load_row       (load_row),
@@ -221,14 +243,16 @@ module lqp_slice (
   );
 
   // D dispatch
-  logic warp_sent;
-  logic warp_partial;
+  logic       warp_sent;
+  logic       warp_partial;
+  logic       beat_loaded;
+  logic [3:0] beat_lanes;
 
   lqp_dispatch u_dispatch (
     .clk          (clk),
     .rst_n        (rst_n),
     .test_mode    (test_mode),
-    .cfg_credits  (cfg_credits),
+    .cfg_credits  (credits),
     .load_valid   (load_valid),
     .load_row     (load_row),
     .load_header  (load_header),
@@ -239,7 +263,9 @@ module lqp_slice (
     .disp_data    (disp_data),
     .disp_credit  (disp_credit),
     .warp_sent    (warp_sent),
-    .warp_partial (warp_partial)
+    .warp_partial (warp_partial),
+    .beat_loaded  (beat_loaded),
+    .beat_lanes   (beat_lanes)
   );
 
   // Write-back map
@@ -260,6 +286,9 @@ module lqp_slice (
   );
 
   // R0 to R3 expander
+  logic return_taken;
+  logic beat_taken;
+
   lqp_expander u_expander (
     .clk              (clk),
     .rst_n            (rst_n),
@@ -275,14 +304,16 @@ module lqp_slice (
     .map_read_data    (map_read_data),
     .row_free         (row_free),
     .row_free_row     (row_free_row),
-    .row_free_draw    (row_free_draw)
+    .row_free_draw    (row_free_draw),
+    .return_taken     (return_taken),
+    .beat_taken       (beat_taken)
   );
 
   // Counters and busy flags
   lqp_slice_stats u_stats (
     .clk             (clk),
     .rst_n           (rst_n),
-    .stat_sel        (stat_sel),
+    .stat_sel        (counter_select),
     .stat_value      (stat_value),
     .draw_busy       (draw_busy),
     .fine_accept     (fine_accept),
@@ -291,10 +322,10 @@ module lqp_slice (
     .warp_sent       (warp_sent),
     .warp_partial    (warp_partial),
     .warp_timeout    (warp_timeout),
-    .beat_valid      (disp_valid),
-    .beat_lanes      (disp_data[lqp_pkg::DB_LANES+:4]),
-    .warp_returned   (wret_valid & wret_ready),
-    .select_beat     (ssel_valid & ssel_ready),
+    .beat_valid      (beat_loaded),
+    .beat_lanes      (beat_lanes),
+    .warp_returned   (return_taken),
+    .select_beat     (beat_taken),
     .entry_draw_busy (entry_draw_busy),
     .open_draws      (open_draws),
     .warp_closed     (warp_closed),

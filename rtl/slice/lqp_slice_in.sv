@@ -19,33 +19,36 @@ module lqp_slice_in
 );
 
   logic        skid_valid;
+  logic        skid_full;
   logic [63:0] skid_data;
 
-  // Ready comes straight from the skid flop
-  assign fq_ready = rst_n && !skid_valid;
-  assign fine_accept = fq_valid && fq_ready;
-  assign fine_stall = fq_valid && !fq_ready;
+  // Ready comes from its own copy of the skid flop
+  assign fq_ready = rst_n && !skid_full;
+  assign fine_accept = fq_valid && !skid_valid;
+  assign fine_stall = fq_valid && skid_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
       skid_valid <= 1'b0;
+      skid_full <= 1'b0;
     end else if (!out_valid || out_ready) begin
       out_valid <= skid_valid || fine_accept;
       skid_valid <= 1'b0;
+      skid_full <= 1'b0;
     end else if (fine_accept) begin
       skid_valid <= 1'b1;
+      skid_full <= 1'b1;
     end
   end
 
+  // Both registers take fq_data whether or not a quad is offered, so that
+  // fq_valid stays off their enables. The valid flags say which word counts.
   always_ff @(posedge clk) begin
     if (!out_valid || out_ready) begin
-      if (skid_valid) begin
-        out_data <= skid_data;
-      end else if (fine_accept) begin
-        out_data <= fq_data;
-      end
-    end else if (fine_accept) begin
+      out_data <= skid_valid ? skid_data : fq_data;
+    end
+    if (!skid_valid) begin
       skid_data <= fq_data;
     end
   end
