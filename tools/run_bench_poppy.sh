@@ -16,7 +16,8 @@ else
   runs=$(cat tests/bench_runs.txt)
 fi
 
-echo "$runs" | while read -r plusargs; do
+failures=0
+while read -r plusargs; do
   [ -z "$plusargs" ] && continue
   name=$(echo "$plusargs" | sed 's/+//g; s/ /,/g; s/,verilator[^,]*//g')
   seed=$(echo "$plusargs" | sed -n 's/.*+seed=\([0-9]*\).*/\1/p')
@@ -31,6 +32,11 @@ echo "$runs" | while read -r plusargs; do
     verdict=PASS
   else
     verdict=FAIL
+    failures=$((failures + 1))
   fi
   printf '%-40s %s %6.2f s\n' "$name" "$verdict" "$(echo "$end - $start" | bc)"
-done
+done <<RUNS
+$runs
+RUNS
+echo "$failures failed"
+[ $failures -eq 0 ]
