@@ -548,7 +548,8 @@ never spans two tiles. Before a quad joins a warp, any other open warp that
 holds a quad overlapping the new quad's fine quads closes, so open warps never
 overlap. At most one warp closes in a cycle, into the dispatch buffer, which
 holds one warp; a quad that needs a warp closed waits until the buffer takes
-it. Warps leave for dispatch in the order in which they close. After the tile's
+it. A warp that has timed out closes ahead of any other warp that is ready
+to close. Warps leave for dispatch in the order in which they close. After the tile's
 last quad the open warps close one a cycle in set order.
 
 The map row of a warp holds, for each slot, its position, draw and each lane's

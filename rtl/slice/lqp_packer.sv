@@ -257,12 +257,25 @@ module lqp_packer (
     end
   end
 
-  // Lowest candidate closes
+  // Lowest candidate closes, a timed-out one first
+  // At 1x1 a full warp is ready to close every time the dispatch buffer frees,
+  // so without the preference a lone warp of another draw would never time out.
+  logic [SETS-1:0] expired_candidate;
+  logic [SETS-1:0] preferred;
+
+  always_comb begin
+    for (int s = 0; s < SETS; s++) begin
+      expired_candidate[s] = set_valid[s] & set_expired[s] & ~(waiting_quad & key_hit[s]);
+    end
+  end
+
+  assign preferred = (|expired_candidate) ? expired_candidate : candidate;
+
   always_comb begin
     close_onehot = '0;
     close_index = '0;
     for (int s = SETS - 1; s >= 0; s--) begin
-      if (candidate[s]) begin
+      if (preferred[s]) begin
         close_onehot = '0;
         close_onehot[s] = close_ready;
         close_index = SET_BITS'(s);

@@ -122,6 +122,7 @@ module lqp_pq_buffer (
   logic        f2_valid;
   logic        f2_emit;
   logic        f2_mark;
+  logic        f2_close;
   logic        f2_quad;
   logic        f2_coarse;
   logic [6:0]  f2_entry;
@@ -226,6 +227,12 @@ module lqp_pq_buffer (
   assign walk_wait = f2_valid && f2_coarse;
   assign walking = tile_walk || flush_pending;
 
+  // A 1x1 tile end with nothing buffered carries the close-all itself, so a
+  // separate marker does not cost an input cycle at every tile.
+  logic last_alone;
+
+  assign last_alone = f1_tile_last && !f1_coarse && !walk_found && !walk_wait;
+
   // Issue
   logic       issue_emit;
   logic       issue_mark;
@@ -280,7 +287,7 @@ module lqp_pq_buffer (
     end else begin
       if (issue_mark) begin
         tile_walk <= 1'b0;
-      end else if (f1_ready && f1_tile_last) begin
+      end else if (f1_ready && f1_tile_last && !(issue_quad && last_alone)) begin
         tile_walk <= 1'b1;
       end
       if (cfg_flush) begin
@@ -313,6 +320,7 @@ module lqp_pq_buffer (
       f2_mark <= issue_mark;
       f2_quad <= issue_quad;
       f2_coarse <= issue_quad && f1_coarse;
+      f2_close <= issue_quad && last_alone;
       f2_entry <= issue_emit ? emit_entry : f1_entry;
       f2_footprint <= f1_footprint;
       f2_draw <= f1_draw;
@@ -428,7 +436,7 @@ module lqp_pq_buffer (
       push_data = {1'b1, 1'b0, old_draw, old_rate, old_samples,
                    f2_tile_y, f2_tile_x, old_qy, old_qx, old_prim, old_cover};
     end else begin
-      push_data = {1'b1, 1'b0, f2_draw, f2_rate, f2_samples,
+      push_data = {1'b1, f2_close, f2_draw, f2_rate, f2_samples,
                    f2_tile_y, f2_tile_x, f2_qy, f2_qx, {4{f2_prim}}, new_cover};
     end
   end
