@@ -1,10 +1,11 @@
 // Rasterizer input stage.
 // We capture the 256-bit word next to the pins in a two-entry skid buffer
-// behind a registered rast_ready, and pass it to a second skid buffer near
-// the rate unit and the distributor. A word leaves that decision stage only
-// when the rate unit holds a rate word for each tile it starts and every
-// slice FIFO has room for its quads. After a core reset, each slice's quads
-// are dropped up to its first tile_first quad.
+// behind a registered rast_ready, and pass it to a second skid buffer where
+// the fire decision is made. A word leaves only when the credits held here
+// cover its tile starts (rate words) and its quads (FIFO entries of each
+// slice), and the rate unit and the distributor hand the credits back as
+// they use them. After a core reset, each slice's quads are dropped up to
+// its first tile_first quad.
 module lqp_rast_in
   import lqp_pkg::*;
 (
@@ -17,18 +18,17 @@ module lqp_rast_in
   output logic         rast_ready,
   input  logic [255:0] rast_data,
 
-  input  logic [2:0]   rate_words_held,
-  input  logic [15:0]  slice_room,
+  input  logic [1:0]   rate_words_added,
+  input  logic [3:0]   slice_pops,
 
   output logic         word_fire,
   output logic [255:0] word_data,
-  output logic [11:0]  slice_quads
+  output logic [23:0]  word_ranks
 );
 
   // Pin stage
-  // Words move on only against the registered ready of the decision stage.
-  // The two stages lie a few hundred microns apart, and the fire decision
-  // could not make the round trip in one cycle.
+  // Words move on only against the registered ready of the decision stage,
+  // which keeps the fire decision off the pin stage's paths.
   logic         pin_ready_q;
   logic [1:0]   pin_count;
   logic [1:0]   pin_count_next;
@@ -124,26 +124,76 @@ module lqp_rast_in
     logic [2:0]  starts;
     logic [11:0] quads;
     logic [1:0]  slice;
+    logic        valid;
 
     starts = '0;
     quads = '0;
     for (int s = 0; s < 4; s++) begin
       slice = {word[64*s + FQ_TILE_Y], word[64*s + FQ_TILE_X]};
-      if (word[64*s + FQ_VALID]) begin
-        quads[3*slice +: 3] = quads[3*slice +: 3] + 3'd1;
-        if (word[64*s + FQ_TILE_FIRST]) begin
-          starts = starts + 3'd1;
-        end
+      valid = word[64*s + FQ_VALID];
+      starts = starts + {2'd0, valid && word[64*s + FQ_TILE_FIRST]};
+      for (int k = 0; k < 4; k++) begin
+        quads[3*k +: 3] = quads[3*k +: 3] + {2'd0, valid && (slice == 2'(k))};
       end
     end
     return {starts, quads};
   endfunction
 
+  // Queue places of the tile starts
+  // Bits 3:0 mark the slices whose tile starts in the word and bits 11:4
+  // give each one's place among the word's starts. Bits 15:12 mark the
+  // slots whose texel comes from a start in the word, and bits 23:16 give
+  // that start's place. The rate unit adds its queue head to the places.
+  function automatic logic [23:0] start_ranks(input logic [255:0] word);
+    logic [1:0] slice [4];
+    logic [3:0] start;
+    logic [1:0] place [4];
+    logic [3:0] load;
+    logic [7:0] latest;
+    logic [3:0] from_queue;
+    logic [7:0] texel_rank;
+
+    for (int s = 0; s < 4; s++) begin
+      slice[s] = {word[64*s + FQ_TILE_Y], word[64*s + FQ_TILE_X]};
+      start[s] = word[64*s + FQ_VALID] && word[64*s + FQ_TILE_FIRST];
+    end
+
+    place[0] = '0;
+    for (int s = 1; s < 4; s++) begin
+      place[s] = place[s-1] + {1'b0, start[s-1]};
+    end
+
+    load = '0;
+    latest = '0;
+    for (int k = 0; k < 4; k++) begin
+      for (int s = 0; s < 4; s++) begin
+        if (start[s] && (slice[s] == 2'(k))) begin
+          load[k] = 1'b1;
+          latest[2*k +: 2] = place[s];
+        end
+      end
+    end
+
+    from_queue = '0;
+    texel_rank = '0;
+    for (int s = 0; s < 4; s++) begin
+      for (int j = 0; j <= s; j++) begin
+        if (start[j] && (slice[j] == slice[s])) begin
+          from_queue[s] = 1'b1;
+          texel_rank[2*s +: 2] = place[j];
+        end
+      end
+    end
+    return {texel_rank, from_queue, latest, load};
+  endfunction
+
   // Summaries are taken from each pin entry before the read select, so the
   // wide select and the long wire to the decision stage carry no logic.
   logic [14:0] pin_head_summary;
+  logic [23:0] pin_head_ranks;
 
   assign pin_head_summary = pin_read_index ? summary(pin_entry[1]) : summary(pin_entry[0]);
+  assign pin_head_ranks = pin_read_index ? start_ranks(pin_entry[1]) : start_ranks(pin_entry[0]);
 
   // Decision stage entries
   // The head word has its own register and its summary is worked out on the
@@ -155,6 +205,8 @@ module lqp_rast_in
   logic [255:0] second;
   logic [14:0]  head_summary;
   logic [14:0]  second_summary;
+  logic [23:0]  head_ranks;
+  logic [23:0]  second_ranks;
 
   lqp_clock_gate u_head_gate (
     .clk         (clk),
@@ -174,20 +226,26 @@ module lqp_rast_in
     if (count == 2'd2) begin
       head         <= second;
       head_summary <= second_summary;
+      head_ranks   <= second_ranks;
     end else begin
       head         <= pin_head;
       head_summary <= pin_head_summary;
+      head_ranks   <= pin_head_ranks;
     end
   end
 
   always_ff @(posedge second_clk) begin
     second         <= pin_head;
     second_summary <= pin_head_summary;
+    second_ranks   <= pin_head_ranks;
   end
 
+  assign word_ranks = head_ranks;
+
   // Start-up drop
-  logic [3:0] started;
-  logic [3:0] started_next;
+  logic [11:0] dropped;
+  logic [3:0]  started;
+  logic [3:0]  started_next;
 
   always_comb begin
     logic [3:0] seen;
@@ -196,7 +254,7 @@ module lqp_rast_in
 
     seen = started;
     word_data = head;
-    slice_quads = '0;
+    dropped = '0;
     for (int s = 0; s < 4; s++) begin
       slice = {head[64*s + FQ_TILE_Y], head[64*s + FQ_TILE_X]};
       quad_valid = head[64*s + FQ_VALID];
@@ -205,29 +263,68 @@ module lqp_rast_in
       end
       if (quad_valid && !seen[slice]) begin
         word_data[64*s + FQ_VALID] = 1'b0;
-      end
-      if (quad_valid && seen[slice]) begin
-        slice_quads[3*slice +: 3] = slice_quads[3*slice +: 3] + 3'd1;
+        dropped[3*slice +: 3] = dropped[3*slice +: 3] + 3'd1;
       end
     end
     started_next = seen;
   end
 
-  // Leave only with rate words and FIFO room
-  // Room is checked against the quad counts before the drop. They can only
-  // be larger, and right after a reset the FIFOs are empty anyway.
-  logic room_ok;
+  // Credits
+  // Pops are registered on arrival, because the distributor lies a few
+  // hundred microns away. The rate unit's count of added words comes from its
+  // own flop and is used as it arrives, so a rate word sent with its tile's
+  // first quad is still in time. Room is taken for every quad of the word,
+  // and the dropped ones are handed back a cycle later to keep the drop logic
+  // off the fire path. The checks count the returns of the cycle too, to keep
+  // the credit loops short.
+  logic [3:0]  pops_return;
+  logic [11:0] drop_return;
+  logic [2:0]  rate_credit;
+  logic [3:0]  room [4];
+  logic [3:0]  room_kept [4];
+  logic [3:0]  room_taken [4];
+  logic [2:0]  rate_kept;
+  logic [2:0]  rate_taken;
+  logic        room_ok;
+
+  // Returns are summed ahead of the fire decision, which then only picks
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      room_kept[k] = room[k] + {3'd0, pops_return[k]} + {1'b0, drop_return[3*k +: 3]};
+      room_taken[k] = room_kept[k] - {1'b0, head_summary[3*k +: 3]};
+    end
+    rate_kept = rate_credit + {1'b0, rate_words_added};
+    rate_taken = rate_kept - head_summary[14:12];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pops_return  <= '0;
+      drop_return  <= '0;
+      rate_credit  <= '0;
+      for (int k = 0; k < 4; k++) begin
+        room[k] <= 4'd8;
+      end
+    end else begin
+      pops_return  <= slice_pops;
+      drop_return  <= word_fire ? dropped : '0;
+      rate_credit  <= word_fire ? rate_taken : rate_kept;
+      for (int k = 0; k < 4; k++) begin
+        room[k] <= word_fire ? room_taken[k] : room_kept[k];
+      end
+    end
+  end
 
   always_comb begin
     room_ok = 1'b1;
     for (int k = 0; k < 4; k++) begin
-      if ({1'b0, head_summary[3*k +: 3]} > slice_room[4*k +: 4]) begin
+      if ({1'b0, head_summary[3*k +: 3]} > room_kept[k]) begin
         room_ok = 1'b0;
       end
     end
   end
 
-  assign word_fire = (count != 2'd0) && room_ok && (head_summary[14:12] <= rate_words_held);
+  assign word_fire = (count != 2'd0) && room_ok && (head_summary[14:12] <= rate_kept);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

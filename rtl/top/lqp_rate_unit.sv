@@ -2,8 +2,10 @@
 // Rate words are kept in a 512-word ring split over two single-port banks
 // (even and odd ring addresses), and a four-word prefetch queue in front of
 // it serves up to four tile starts in one cycle. Each slice keeps the rate
-// word of its current tile. For every quad we pick the texel, apply the
-// draw's two combiner ops and the sample clamp, and register the result.
+// word of its current tile. A departing word is registered once more here,
+// and for every quad we pick the texel, apply the draw's two combiner ops and
+// the sample clamp, and register the result. Words added to the queue go back
+// to the input stage as credits.
 module lqp_rate_unit
   import lqp_pkg::*;
 (
@@ -19,9 +21,10 @@ module lqp_rate_unit
 
   input  logic         word_fire,
   input  logic [255:0] word_data,
-  output logic [2:0]   rate_words_held,
+  input  logic [23:0]  word_ranks,
+  output logic [1:0]   rate_words_added,
 
-  output logic         quad_valid,
+  output logic [3:0]   quad_valid,
   output logic [255:0] quad_data,
   output logic [7:0]   quad_rank
 );
@@ -48,16 +51,19 @@ module lqp_rate_unit
   logic [9:0]  stored_next;
   logic [1:0]  in_flight;
   logic        in_flight_bank;
+  logic        ring_select;
   logic [2:0]  queued;
   logic [63:0] queue [4];
   logic [2:0]  room;
+  logic [2:0]  queued_next;
   logic        bypass;
   logic        write_ram;
   logic        read_first;
   logic        read_second;
   logic [1:0]  read_count;
 
-  assign room = 3'd4 - queued - {1'b0, in_flight};
+  // The queue's free places are kept in a register of their own (room), so
+  // the read decision starts at flops.
 
   // A word goes straight to the queue when the ring holds nothing older
   assign bypass = in_valid && (stored == '0) && (in_flight == '0) && (queued != 3'd4);
@@ -68,7 +74,48 @@ module lqp_rate_unit
   assign read_second = read_first && (stored >= 10'd2) && (room >= 3'd2) && !(write_ram && (write_addr[0] != read_addr[0]));
   assign read_count = {1'b0, read_first} + {1'b0, read_second};
 
-  assign stored_next = stored + {9'd0, write_ram} - {8'd0, read_count};
+  // Every outcome is worked out ahead of the read decision, which only picks
+  // one. The steps are written bit by bit, because synthesis folds written
+  // sums back into a single adder behind the choice.
+  function automatic logic [9:0] step_up(input logic [9:0] value);
+    logic carry;
+
+    carry = 1'b1;
+    for (int i = 0; i < 10; i++) begin
+      step_up[i] = value[i] ^ carry;
+      carry = carry & value[i];
+    end
+  endfunction
+
+  function automatic logic [9:0] step_down(input logic [9:0] value);
+    logic borrow;
+
+    borrow = 1'b1;
+    for (int i = 0; i < 10; i++) begin
+      step_down[i] = value[i] ^ borrow;
+      borrow = borrow & !value[i];
+    end
+  endfunction
+
+  logic [9:0] stored_up;
+  logic [9:0] stored_down;
+  logic [8:0] pairs_down;
+  logic [9:0] stored_down_two;
+
+  assign stored_up = step_up(stored);
+  assign stored_down = step_down(stored);
+  assign pairs_down = 9'(step_down({1'b0, stored[9:1]}));
+  assign stored_down_two = {pairs_down[8:0], stored[0]};
+
+  always_comb begin
+    case ({write_ram, read_count})
+      3'b100:  stored_next = stored_up;
+      3'b001:  stored_next = stored_down;
+      3'b010:  stored_next = stored_down_two;
+      3'b110:  stored_next = stored_down;
+      default: stored_next = stored;
+    endcase
+  end
 
   // Banks
   logic [63:0] bank_data [2];
@@ -102,21 +149,49 @@ module lqp_rate_unit
     );
   end
 
-  // Tile starts in the departing word
+  // Word stage
+  // The departing word is registered here, in the north-west, after its
+  // climb from the input corner. The queue pop, the texel select and the
+  // first op all start from this copy, so no logic rides on the long wire.
+  logic         word_stage_clk;
+  logic         word_stage_valid;
+  logic [255:0] word_stage;
+  logic [23:0]  word_stage_ranks;
+
+  lqp_clock_gate u_word_stage_gate (
+    .clk         (clk),
+    .enable      (word_fire),
+    .test_enable (test_mode),
+    .gated_clk   (word_stage_clk)
+  );
+
+  always_ff @(posedge word_stage_clk) begin
+    word_stage       <= word_data;
+    word_stage_ranks <= word_ranks;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      word_stage_valid <= 1'b0;
+    end else begin
+      word_stage_valid <= word_fire;
+    end
+  end
+
+  // Tile starts in the staged word
   logic [2:0] tile_starts;
 
   always_comb begin
     tile_starts = '0;
     for (int s = 0; s < 4; s++) begin
-      if (word_data[64*s + FQ_VALID] && word_data[64*s + FQ_TILE_FIRST]) begin
+      if (word_stage[64*s + FQ_VALID] && word_stage[64*s + FQ_TILE_FIRST]) begin
         tile_starts = tile_starts + 3'd1;
       end
     end
   end
 
   // Queue update
-  // Pops only move the head pointer, so the late fire decision never
-  // reaches the queue words themselves.
+  // Pops only move the head pointer, so the queue words never wait on them.
   logic [1:0]  queue_head;
   logic [1:0]  queue_tail;
   logic [2:0]  pop_count;
@@ -125,9 +200,12 @@ module lqp_rate_unit
   logic [63:0] append_second;
 
   assign queue_tail = queue_head + queued[1:0];
-  assign pop_count = word_fire ? tile_starts : 3'd0;
+  assign queued_next = queued - pop_count + {1'b0, append_count};
+  assign pop_count = word_stage_valid ? tile_starts : 3'd0;
   assign append_count = bypass ? 2'd1 : in_flight;
-  assign append_first = bypass ? in_word : bank_data[in_flight_bank];
+  // Nothing is in flight whenever a word is bypassed. The select has its own
+  // flop because it fans out to the whole word.
+  assign append_first = ring_select ? bank_data[in_flight_bank] : in_word;
   assign append_second = bank_data[!in_flight_bank];
 
   for (genvar i = 0; i < 4; i++) begin : g_queue
@@ -153,8 +231,10 @@ module lqp_rate_unit
     assign queue[i] = word;
   end
 
-  // rtex_ready stops at 510 stored words, because the input register and a
-  // word accepted in the same cycle still need their places in the ring.
+  // rtex_ready stops at 509 stored words, because the input register, a word
+  // accepted in the same cycle and one write under way still need their
+  // places in the ring. The registered count is compared, not the next one,
+  // to keep the ring update off this path.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_q        <= 1'b0;
@@ -164,22 +244,33 @@ module lqp_rate_unit
       stored         <= '0;
       in_flight      <= '0;
       in_flight_bank <= 1'b0;
+      ring_select    <= 1'b0;
       queued         <= '0;
+      room           <= 3'd4;
       queue_head     <= '0;
     end else begin
-      ready_q        <= cfg_live && (stored_next < 10'd510);
+      ready_q        <= cfg_live && (stored < 10'd509);
       in_valid       <= take;
       write_addr     <= write_addr + {8'd0, in_valid};
       read_addr      <= read_addr + {7'd0, read_count} + {8'd0, bypass};
       stored         <= stored_next;
       in_flight      <= read_count;
       in_flight_bank <= read_addr[0];
-      queued         <= queued - pop_count + {1'b0, append_count};
+      ring_select    <= read_count != '0;
+      queued         <= queued_next;
+      room           <= 3'd4 - queued_next - {1'b0, read_count};
       queue_head     <= queue_head + pop_count[1:0];
     end
   end
 
-  assign rate_words_held = queued;
+  // Words added to the queue, returned to the input stage as credits
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rate_words_added <= '0;
+    end else begin
+      rate_words_added <= append_count;
+    end
+  end
 
   // Rate word of each quad
   logic [63:0] current [4];
@@ -189,33 +280,22 @@ module lqp_rate_unit
 
   always_comb begin
     logic [1:0] slice;
-    logic [1:0] start_index;
-    logic [1:0] latest [4];
     logic [3:0] position;
 
-    start_index = '0;
-    current_load = '0;
+    current_load = word_stage_ranks[3:0];
     for (int k = 0; k < 4; k++) begin
-      latest[k] = '0;
+      current_next[k] = queue[queue_head + word_stage_ranks[4 + 2*k +: 2]];
     end
     for (int s = 0; s < 4; s++) begin
-      slice = {word_data[64*s + FQ_TILE_Y], word_data[64*s + FQ_TILE_X]};
-      if (word_data[64*s + FQ_VALID] && word_data[64*s + FQ_TILE_FIRST]) begin
-        latest[slice] = queue_head + start_index;
-        current_load[slice] = 1'b1;
-        start_index = start_index + 2'd1;
-      end
+      slice = {word_stage[64*s + FQ_TILE_Y], word_stage[64*s + FQ_TILE_X]};
 
       // Texel first, then the word, to keep the wide select off the path
-      position = {word_data[64*s + FQ_QY + 2 +: 2], word_data[64*s + FQ_QX + 2 +: 2]};
-      if (current_load[slice]) begin
-        texel[s] = queue[latest[slice]][4*position +: 4];
+      position = {word_stage[64*s + FQ_QY + 2 +: 2], word_stage[64*s + FQ_QX + 2 +: 2]};
+      if (word_stage_ranks[12 + s]) begin
+        texel[s] = queue[queue_head + word_stage_ranks[16 + 2*s +: 2]][4*position +: 4];
       end else begin
         texel[s] = current[slice][4*position +: 4];
       end
-    end
-    for (int k = 0; k < 4; k++) begin
-      current_next[k] = queue[latest[k]];
     end
   end
 
@@ -225,7 +305,7 @@ module lqp_rate_unit
 
     lqp_clock_gate u_gate (
       .clk         (clk),
-      .enable      (word_fire && current_load[k]),
+      .enable      (word_stage_valid && current_load[k]),
       .test_enable (test_mode),
       .gated_clk   (current_clk)
     );
@@ -264,9 +344,9 @@ module lqp_rate_unit
     logic [11:0] draw;
 
     for (int s = 0; s < 4; s++) begin
-      draw = draw_table[12*word_data[64*s + FQ_DRAW +: 3] +: 12];
-      first_rate[s][1:0] = combine(draw[6:4], axis(draw[1:0]), axis(word_data[64*s + FQ_RATE +: 2]));
-      first_rate[s][3:2] = combine(draw[6:4], axis(draw[3:2]), axis(word_data[64*s + FQ_RATE + 2 +: 2]));
+      draw = draw_table[12*word_stage[64*s + FQ_DRAW +: 3] +: 12];
+      first_rate[s][1:0] = combine(draw[6:4], axis(draw[1:0]), axis(word_stage[64*s + FQ_RATE +: 2]));
+      first_rate[s][3:2] = combine(draw[6:4], axis(draw[3:2]), axis(word_stage[64*s + FQ_RATE + 2 +: 2]));
       second_op[s] = draw[9:7];
       samples[s] = axis(draw[11:10]);
     end
@@ -283,14 +363,14 @@ module lqp_rate_unit
 
   lqp_clock_gate u_stage_a_gate (
     .clk         (clk),
-    .enable      (word_fire),
+    .enable      (word_stage_valid),
     .test_enable (test_mode),
     .gated_clk   (stage_a_clk)
   );
 
   always_ff @(posedge stage_a_clk) begin
     for (int s = 0; s < 4; s++) begin
-      stage_a_fields[s]  <= {word_data[64*s + FQ_PRIM +: 48], word_data[64*s +: 6]};
+      stage_a_fields[s]  <= {word_stage[64*s + FQ_PRIM +: 48], word_stage[64*s +: 6]};
       stage_a_rate[s]    <= first_rate[s];
       stage_a_texel[s]   <= texel[s];
       stage_a_op[s]      <= second_op[s];
@@ -302,7 +382,7 @@ module lqp_rate_unit
     if (!rst_n) begin
       stage_a_valid <= 1'b0;
     end else begin
-      stage_a_valid <= word_fire;
+      stage_a_valid <= word_stage_valid;
     end
   end
 
@@ -373,11 +453,12 @@ module lqp_rate_unit
     quad_rank <= rank;
   end
 
+  // One valid copy per slice FIFO, to split the fan-out
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      quad_valid <= 1'b0;
+      quad_valid <= '0;
     end else begin
-      quad_valid <= stage_a_valid;
+      quad_valid <= {4{stage_a_valid}};
     end
   end
 

@@ -178,10 +178,10 @@ module lqp_top
   // Quad path
   logic         word_fire;
   logic [255:0] word_data;
-  logic [11:0]  slice_quads;
-  logic [15:0]  slice_room;
-  logic [2:0]   rate_words_held;
-  logic         quad_valid;
+  logic [23:0]  word_ranks;
+  logic [1:0]   rate_words_added;
+  logic [3:0]   slice_pops;
+  logic [3:0]   quad_valid;
   logic [255:0] quad_data;
   logic [7:0]   quad_rank;
   logic [3:0]   fq_valid;
@@ -189,44 +189,43 @@ module lqp_top
   logic [255:0] fq_data;
 
   lqp_rast_in u_rast_in (
-    .clk             (clk),
-    .rst_n           (core_rst_n),
-    .test_mode       (test_mode),
-    .cfg_live        (cfg_live),
-    .rast_valid      (rast_valid),
-    .rast_ready      (rast_ready_ungated),
-    .rast_data       (rast_data),
-    .rate_words_held (rate_words_held),
-    .slice_room      (slice_room),
-    .word_fire       (word_fire),
-    .word_data       (word_data),
-    .slice_quads     (slice_quads)
+    .clk              (clk),
+    .rst_n            (core_rst_n),
+    .test_mode        (test_mode),
+    .cfg_live         (cfg_live),
+    .rast_valid       (rast_valid),
+    .rast_ready       (rast_ready_ungated),
+    .rast_data        (rast_data),
+    .rate_words_added (rate_words_added),
+    .slice_pops       (slice_pops),
+    .word_fire        (word_fire),
+    .word_data        (word_data),
+    .word_ranks       (word_ranks)
   );
 
   lqp_rate_unit u_rate_unit (
-    .clk             (clk),
-    .rst_n           (core_rst_n),
-    .test_mode       (test_mode),
-    .cfg_live        (cfg_live),
-    .draw_table      (draw_table),
-    .rtex_valid      (rtex_valid),
-    .rtex_ready      (rtex_ready_ungated),
-    .rtex_data       (rtex_data),
-    .word_fire       (word_fire),
-    .word_data       (word_data),
-    .rate_words_held (rate_words_held),
-    .quad_valid      (quad_valid),
-    .quad_data       (quad_data),
-    .quad_rank       (quad_rank)
+    .clk              (clk),
+    .rst_n            (core_rst_n),
+    .test_mode        (test_mode),
+    .cfg_live         (cfg_live),
+    .draw_table       (draw_table),
+    .rtex_valid       (rtex_valid),
+    .rtex_ready       (rtex_ready_ungated),
+    .rtex_data        (rtex_data),
+    .word_fire        (word_fire),
+    .word_data        (word_data),
+    .word_ranks       (word_ranks),
+    .rate_words_added (rate_words_added),
+    .quad_valid       (quad_valid),
+    .quad_data        (quad_data),
+    .quad_rank        (quad_rank)
   );
 
   lqp_distributor u_distributor (
     .clk         (clk),
     .rst_n       (core_rst_n),
     .test_mode   (test_mode),
-    .word_fire   (word_fire),
-    .slice_quads (slice_quads),
-    .slice_room  (slice_room),
+    .slice_pops  (slice_pops),
     .quad_valid  (quad_valid),
     .quad_data   (quad_data),
     .quad_rank   (quad_rank),
