@@ -8,7 +8,7 @@ package lqp_pkg;
   localparam int OPEN_WARPS = 2;
 `endif
   localparam int SLICE_CHAINS = 29;
-  localparam int TOP_CLK_CHAINS = 19;
+  localparam int TOP_CLK_CHAINS = 21;
   localparam int TOP_PCLK_CHAINS = 1;
   localparam int TOP_CHAINS = 4 * SLICE_CHAINS + TOP_CLK_CHAINS + TOP_PCLK_CHAINS;
 
