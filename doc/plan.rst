@@ -184,6 +184,41 @@ Main sizes
      - one a fine quad
      - one fine quad a cycle comes in, one select beat a cycle goes out
 
+Sizing
+------
+
+``OPEN_WARPS`` was set after the first synthesis of the slice, at the SS
+corner with registers kept (see the synthesis run record).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``OPEN_WARPS``
+     - cells
+     - flops
+   * - 1
+     - 21,672
+     - 5,742
+   * - 2
+     - 23,908
+     - 7,070
+   * - 3
+     - 27,047
+     - 8,399
+
+Two open warps bring the slice nearest the planned 24,000 cells, so
+``OPEN_WARPS`` is 2. The slice then has 29 scan chains (7,070 flops over 250,
+rounded up).
+
+The top's own logic came out at about 18,600 cells and 5,470 flops, against
+the planned 14,000. Most of the difference is storage that the function needs:
+the four 8-entry slice FIFOs (2,048 flops), the rasterizer word's input stage
+and the register stage after its climb to the north strip (about 1,000 flops),
+and a two-entry output stage above each slice. The planned size of the top is
+therefore corrected to about 19,000 cells, which stays inside the
+specification's ceiling of 28,000. With 5,470 flops the top has 22 chains of
+its own, 21 on ``clk`` and one on ``pclk``.
+
 Timing budgets
 --------------
 
