@@ -9,7 +9,8 @@ TOP_NETLIST ?= build/synth/lqp_top/lqp_top.v
 SLICE_SDC ?= flow/constraints/lqp_slice.sdc
 TOP_SDC ?= flow/constraints/lqp_top.sdc
 COMMON_SCRIPTS := flow/platform.tcl flow/pins.tcl $(wildcard flow/scan/*.tcl) rtl/lqp_pkg.sv
-SLICE_SCRIPTS := $(COMMON_SCRIPTS) $(wildcard flow/slice/*.tcl) flow/pdn/slice.tcl
+SLICE_LATE_SCRIPTS := $(addprefix flow/slice/,cts.tcl route.tcl eco.tcl finish.tcl views.tcl)
+SLICE_SCRIPTS := $(COMMON_SCRIPTS) $(filter-out $(SLICE_LATE_SCRIPTS),$(wildcard flow/slice/*.tcl)) flow/pdn/slice.tcl
 TOP_SCRIPTS := $(COMMON_SCRIPTS) flow/slice/settings.tcl $(wildcard flow/top/*.tcl) flow/pdn/top.tcl
 PICTURES := doc/pictures
 
@@ -25,6 +26,7 @@ define layout_step
 endef
 
 .PHONY: place-slice place-top power-top strip-route-top
+.PHONY: cts-slice route-slice eco-slice final-slice views-slice
 .PHONY: check-floorplan check-floorplan-slice check-floorplan-top check-floorplan-bad layout-pictures
 
 # Slice: floorplan with scan flops, placement with stitched chains, then the views for the top
@@ -38,6 +40,33 @@ $(SLICE_LAYOUT)/lqp_slice.lef: $(SLICE_LAYOUT)/2_place.odb
 	$(call layout_step,$(slice_env),flow/slice/abstract.tcl,$(SLICE_LAYOUT)/3_abstract.log)
 
 place-slice: $(SLICE_LAYOUT)/lqp_slice.lef
+
+# Slice: clock tree, routing, the last repairs, then fill, GDS and the views at each corner
+$(SLICE_LAYOUT)/3_cts.odb: $(SLICE_LAYOUT)/2_place.odb flow/slice/cts.tcl flow/slice/settings.tcl $(SLICE_SDC)
+	$(call layout_step,$(slice_env),flow/slice/cts.tcl,$(SLICE_LAYOUT)/3_cts.log)
+
+$(SLICE_LAYOUT)/4_route.odb: $(SLICE_LAYOUT)/3_cts.odb flow/slice/route.tcl
+	$(call layout_step,$(slice_env),flow/slice/route.tcl,$(SLICE_LAYOUT)/4_route.log)
+
+$(SLICE_LAYOUT)/5_eco.odb: $(SLICE_LAYOUT)/4_route.odb flow/slice/eco.tcl
+	$(call layout_step,$(slice_env),flow/slice/eco.tcl,$(SLICE_LAYOUT)/5_eco.log)
+
+$(SLICE_LAYOUT)/final.gds: $(SLICE_LAYOUT)/5_eco.odb flow/slice/finish.tcl
+	$(call layout_step,$(slice_env),flow/slice/finish.tcl,$(SLICE_LAYOUT)/6_finish.log)
+
+$(SLICE_LAYOUT)/final.def $(SLICE_LAYOUT)/final.odb: $(SLICE_LAYOUT)/final.gds ;
+
+# One session a corner, so that no view takes another corner's delays
+$(SLICE_LAYOUT)/lqp_slice_fast.lib: $(SLICE_LAYOUT)/final.gds flow/slice/views.tcl
+	$(call layout_step,$(slice_env) LQP_CORNER=slow,flow/slice/views.tcl,$(SLICE_LAYOUT)/7_views_slow.log)
+	$(call layout_step,$(slice_env) LQP_CORNER=typical,flow/slice/views.tcl,$(SLICE_LAYOUT)/7_views_typical.log)
+	$(call layout_step,$(slice_env) LQP_CORNER=fast,flow/slice/views.tcl,$(SLICE_LAYOUT)/7_views_fast.log)
+
+cts-slice: $(SLICE_LAYOUT)/3_cts.odb
+route-slice: $(SLICE_LAYOUT)/4_route.odb
+eco-slice: $(SLICE_LAYOUT)/5_eco.odb
+final-slice: $(SLICE_LAYOUT)/final.gds
+views-slice: $(SLICE_LAYOUT)/lqp_slice_fast.lib
 
 # Top
 $(TOP_LAYOUT)/1_floorplan.odb: $(TOP_NETLIST) $(TOP_SDC) $(SLICE_LAYOUT)/lqp_slice.lef $(TOP_SCRIPTS)

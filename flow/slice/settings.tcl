@@ -39,3 +39,64 @@ regexp {SLICE_CHAINS = (\d+);} [read $package] -> scan_chains
 close $package
 set chain_limit 300
 set sync_first_stage {*sync*.meta*}
+
+# Clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set sram_clock_buffer BUFx4_ASAP7_75t_L
+set sram_clock_pins {clk wclk rclk}
+set sram_clock_lead 40
+
+# Repair after the tree
+set hold_margin 5
+
+# Fill
+# Fillers are listed in all three threshold flavours, because filler_placement stops on a
+# row of SLVT or LVT cells that finds none of its own flavour.
+set fill_cells {}
+foreach vt {R L SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
+
+# Timing corners of the stages after placement, each with the kit's Liberty of that process
+set corner_process {slow SS typical TT fast FF}
+
+proc read_corner_views {corners} {
+  global platform_dir lib_dir corner_process dont_use_cells
+  set platform_dir $::env(FLOW_HOME)/platforms/asap7
+  set lib_dir $platform_dir/lib/NLDM
+  set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ*}
+
+  read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+  foreach vt {R L SL} {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach ram {fakeram7_64x256 fakeregfile_128x64 fakeram_256x64} {
+    read_lef $platform_dir/lef/$ram.lef
+  }
+
+  define_corners {*}$corners
+  foreach corner $corners {
+    set process [dict get $corner_process $corner]
+    foreach vt {RVT LVT SLVT} {
+      foreach group {AO INVBUF OA SIMPLE} {
+        read_liberty -corner $corner [lindex [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${process}_nldm_2*.lib.gz] 0]
+      }
+      read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+    }
+    foreach ram {fakeram7_64x256 fakeregfile_128x64 fakeram_256x64} {
+      read_liberty -corner $corner $lib_dir/$ram.lib
+    }
+  }
+}
+
+# Late arrival of a rise at a pin or port for one corner, in ps
+proc clock_arrival {name corner} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 3 $name}
+  if {[regexp {\(clk \^\) r\s+([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    return $late
+  }
+  error "no clk arrival at $name"
+}

@@ -1,0 +1,228 @@
+# Slice clock tree and repair at both corners
+
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+set results $::env(LQP_RESULTS)
+source $flow_dir/slice/settings.tcl
+read_corner_views {slow fast}
+set_thread_count 4
+
+read_db $results/2_place.odb
+read_sdc $::env(LQP_SDC)
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_wire_rc -clock -layer M5
+
+# Regfile pin edges on the M3 tracks
+# A mirrored regfile whose pin edge lies a few nm past an M3 track left about 280 router
+# markers against its own M4 supply pins. Each one is moved west by under one pitch, so
+# that its pin edge ends 1 nm short of a track, as the regfiles that routed clean do.
+set block [ord::get_db_block]
+set m3_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M3]]
+set m3_tracks [$m3_grid getGridX]
+set m3_origin [lindex $m3_tracks 0]
+set m3_pitch [expr {[lindex $m3_tracks 1] - $m3_origin}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $pq_master || [$inst getOrient] ne "MY"} {
+    continue
+  }
+  set edge [[$inst getBBox] xMax]
+  set shift [expr {($edge - $m3_origin + 1) % $m3_pitch}]
+  if {$shift} {
+    lassign [$inst getLocation] x y
+    set status [$inst getPlacementStatus]
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {$x - $shift}] $y
+    $inst setPlacementStatus $status
+    puts "[$inst getName] moved west by $shift nm"
+  }
+}
+
+# SRAM clock pins off their nets
+# The tree builder would put the SRAMs on a macro tree of their own, clocked far ahead of the
+# registers. They come off now and are hung on the register tree once it stands.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach pin $sram_clock_pins {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    dict lappend sram_clocks [$inst getName] [list $pin [[$iterm getNet] getName]]
+    $iterm disconnect
+  }
+}
+puts "SRAM clock pins taken off: [llength [concat {*}[dict values $sram_clocks]]] on [dict size $sram_clocks] SRAMs"
+
+# Register tree
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Port budgets against the built tree
+set ::clock_tree_built 1
+read_sdc $::env(LQP_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set insertion_slow [mean_clock_arrival clk slow]
+set insertion_fast [mean_clock_arrival clk fast]
+puts [format "register insertion delay: slow %.1f ps, fast %.1f ps" $insertion_slow $insertion_fast]
+
+# Nets of the tree, from the clock's net down through the tree buffers
+set tree_nets {}
+set pending {}
+foreach {inst pins} $sram_clocks {
+  foreach entry $pins {
+    lappend pending [lindex $entry 1]
+  }
+}
+set pending [lsort -unique $pending]
+while {[llength $pending]} {
+  set name [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  if {[dict exists $tree_nets $name]} {
+    continue
+  }
+  set net [$block findNet $name]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  if {$driver eq ""} {
+    set driver [[lindex [$net getBTerms] 0] getName]
+  }
+  dict set tree_nets $name $driver
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [lsearch -exact $clock_buffers [[$inst getMaster] getName]] >= 0} {
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend pending [[$out getNet] getName]
+        }
+      }
+    }
+  }
+}
+
+# Nets of the tree by arrival at the slow corner
+set net_arrivals {}
+dict for {name driver} $tree_nets {
+  dict set net_arrivals $name [clock_arrival $driver slow]
+}
+set units [$block getDbUnitsPerMicron]
+
+# Tree net with an arrival nearest the wanted one, near nets first at equal arrival
+proc nearest_tree_net {inst wanted} {
+  global block net_arrivals units
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
+  set best ""
+  set best_cost 1e9
+  dict for {name arrival} $net_arrivals {
+    set wire_box [[$block findNet $name] getTermBBox]
+    set net_x [expr {([$wire_box xMin] + [$wire_box xMax]) / 2.0 / $units}]
+    set net_y [expr {([$wire_box yMin] + [$wire_box yMax]) / 2.0 / $units}]
+    set cost [expr {abs($arrival - $wanted) + 0.2 * (abs($net_x - $x) + abs($net_y - $y))}]
+    if {$cost < $best_cost} {
+      set best $name
+      set best_cost $cost
+    }
+  }
+  return $best
+}
+
+# SRAM clock buffers on the tree
+# Each SRAM gets its own buffer. The first pick assumes 60 ps for that buffer and its wire,
+# and later rounds move the buffer input up or down the tree by the error measured.
+set sram_buffers {}
+dict for {inst_name pins} $sram_clocks {
+  set inst [$block findInst $inst_name]
+  set wanted [expr {$insertion_slow - $sram_clock_lead - 60.0}]
+  set net [nearest_tree_net $inst $wanted]
+  set loads {}
+  foreach entry $pins {
+    [$inst findITerm [lindex $entry 0]] connect [$block findNet $net]
+    lappend loads "$inst_name/[lindex $entry 0]"
+  }
+  insert_buffer -buffer_cell $sram_clock_buffer -load_pins $loads -buffer_name sram_clock_buffer -net_name sram_clock_net
+  set buffer_name ""
+  foreach iterm [[[$inst findITerm [lindex $pins 0 0]] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set buffer_name [[$iterm getInst] getName]
+    }
+  }
+  dict set sram_buffers $inst_name [list $buffer_name $net [lindex $loads 0]]
+}
+
+foreach round {1 2 3} {
+  estimate_parasitics -placement
+  set insertion_slow [mean_clock_arrival clk slow]
+  dict for {inst_name entry} $sram_buffers {
+    lassign $entry buffer_name net pin
+    set error [expr {[clock_arrival $pin slow] - ($insertion_slow - $sram_clock_lead)}]
+    if {abs($error) < 5.0} {
+      continue
+    }
+    set better [nearest_tree_net [$block findInst $inst_name] [expr {[dict get $net_arrivals $net] - $error}]]
+    if {$better eq $net} {
+      continue
+    }
+    set input [[$block findInst $buffer_name] findITerm A]
+    $input disconnect
+    $input connect [$block findNet $better]
+    dict set sram_buffers $inst_name [list $buffer_name $better $pin]
+  }
+}
+dict for {inst_name entry} $sram_buffers {
+  puts "SRAM $inst_name on [lindex $entry 1] through [lindex $entry 0]"
+}
+detailed_placement
+estimate_parasitics -placement
+
+# SRAM lead over the registers
+set insertion_slow [mean_clock_arrival clk slow]
+set insertion_fast [mean_clock_arrival clk fast]
+dict for {inst_name pins} $sram_clocks {
+  foreach entry $pins {
+    set pin "$inst_name/[lindex $entry 0]"
+    puts [format "SRAM clock lead %s: slow %.1f ps, fast %.1f ps" $pin \
+      [expr {$insertion_slow - [clock_arrival $pin slow]}] [expr {$insertion_fast - [clock_arrival $pin fast]}]]
+  }
+}
+report_clock_skew
+puts [format "register insertion delay: slow %.1f ps, fast %.1f ps" $insertion_slow $insertion_fast]
+write_db $results/3_1_cts.odb
+
+# Setup, then hold with a margin
+repair_design
+repair_timing -setup -setup_margin 0
+set cells_before_hold [llength [$block getInsts]]
+repair_timing -hold -hold_margin $hold_margin
+set hold_buffers [expr {[llength [$block getInsts]] - $cells_before_hold}]
+detailed_placement
+check_placement -verbose
+puts "hold buffers: $hold_buffers"
+
+write_db $results/3_cts.odb
+
+# Reports
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  puts "corner $corner"
+  report_checks -path_delay max -scenes $corner -format end -group_path_count 1
+  report_checks -path_delay min -scenes $corner -format end -group_path_count 1
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_tns -min
+report_clock_skew
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $results/3_cts_paths.rpt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $results/3_cts_hold.rpt
+report_design_area
