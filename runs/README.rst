@@ -2,12 +2,14 @@ Runs
 ====
 
 Each row is one layout run of the base revision. Timing is at SS (0.63 V,
-100 C) with 5% OCV and 35 ps of setup uncertainty, and the clocks are still
-ideal, since no run has a clock tree yet. Hold is therefore only a first
-look. Area is the layout's design area, macros included, and utilization is
-the standard cells (taps and buffers included) over the core less the
-macros. No run is detail-routed, so there is no DRC count yet. Synthesis
-runs are in ``synthesis.rst``.
+100 C) with 5% OCV and 35 ps of setup uncertainty. The clocks are ideal up
+to placement, so hold there is only a first look. The routed slice rows
+give sign-off's figures on propagated clocks, with hold at the worst of the
+three corners, except slice-4, whose figures are the ECO's own on extracted
+wires. Area is the layout's design area, macros included, and
+utilization is the standard cells (taps and buffers included, fill left
+out) over the core less the macros. DRC is the router's marker count.
+Synthesis runs are in ``synthesis.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -48,6 +50,33 @@ runs are in ``synthesis.rst``.
      - not routed
      - not routed
      - 11,890 (49.7%)
+   * - `slice-4 <slice_route.rst>`_
+     - slice-3 database
+     - routed, ECO
+     - -222.5
+     - -58.4
+     - +2.7
+     - 0
+     - 303
+     - 12,399 (55.3%)
+   * - `slice-5 <slice_route.rst>`_
+     - slice-3 database, lane 0 moved 8 nm
+     - routed, ECO
+     - -209.9
+     - -56.1
+     - +4.3
+     - 0
+     - 4
+     - 12,405 (55.3%)
+   * - `slice-6 <slice_route.rst>`_
+     - slice-3 database, lane 0 moved 8 nm
+     - routed, ECO
+     - -210.7
+     - -56.6
+     - +3.6
+     - 0
+     - 4
+     - 12,353 (54.8%)
    * - `top-1 <top_place.rst>`_
      - first synthesis
      - placed / global route
@@ -103,7 +132,9 @@ runs are in ``synthesis.rst``.
      - 
      - IR drop 5.9% VDD, 6.2% VSS
 
-Slice-3 and top-5 are the present state of the flow. "Committed RTL" is the
+Slice-6 and top-5 are the present state of the flow. Slice-4 to slice-6
+start from the slice-3 database, and their routing runs are in
+``slice_route.rst``. "Committed RTL" is the
 RTL at the change that registers the counter events, synthesized with
 ``tools/synth.tcl`` into the layout's scratch folder, with 29 chains a slice
 and 19 clk chains and one pclk chain at the top. The floorplan and scan
