@@ -143,7 +143,10 @@ signoff-slice: $(SLICE_NETLIST) $(SLICE_LAYOUT)/final.def $(SLICE_LAYOUT)/final.
 signoff-top: signoff-slice $(TOP_NETLIST) $(TOP_LAYOUT)/final.def $(TOP_LAYOUT)/final.gds
 	signoff run signoff/lqp_top.toml
 
-.PHONY: ci all clean help
+.PHONY: check ci all clean help
+check:
+	bash .ci/checks.sh
+
 ci:
 	bash .ci/run
 
@@ -155,4 +158,4 @@ clean:
 
 help:
 	@echo "synth-slice synth-top size-slice eq-slice eq-place-slice bench sim-bench lock"
-	@echo "early place-slice place-top check-floorplan signoff ci all clean"
+	@echo "early place-slice place-top check-floorplan signoff check ci all clean"
