@@ -30,3 +30,61 @@ proc hold_in_region {name box insts} {
   }
   puts "region $name: [llength $insts] cells"
 }
+
+# Adds to a set of instances the logic that feeds only them, so that a region
+# can hold a register stage together with the gates between its registers
+proc add_feeding_logic {insts} {
+  set member [dict create]
+  foreach inst $insts {
+    dict set member [$inst getName] 1
+  }
+  set pending $insts
+  set added 0
+  while {[llength $pending] > 0} {
+    set next {}
+    foreach inst $pending {
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+          continue
+        }
+        foreach source [$net getITerms] {
+          if {![$source isOutputSignal]} {
+            continue
+          }
+          set driver [$source getInst]
+          set master [$driver getMaster]
+          if {[dict exists $member [$driver getName]] || [$master isBlock] || [$master isSequential]} {
+            continue
+          }
+          set feeds_only_members 1
+          foreach output [$driver getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+              continue
+            }
+            if {[llength [[$output getNet] getBTerms]] > 0} {
+              set feeds_only_members 0
+            }
+            foreach load [[$output getNet] getITerms] {
+              if {[$load isInputSignal] && ![dict exists $member [[$load getInst] getName]]} {
+                set feeds_only_members 0
+              }
+            }
+          }
+          if {$feeds_only_members} {
+            dict set member [$driver getName] 1
+            lappend insts $driver
+            lappend next $driver
+            incr added
+          }
+        }
+      }
+    }
+    set pending $next
+  }
+  puts "feeding logic: $added cells"
+  return $insts
+}

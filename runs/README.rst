@@ -122,6 +122,24 @@ Synthesis runs are in ``synthesis.rst``.
      - 46,023
      - not routed
      - 75,150 (9.9%)
+   * - `top-6 <top_place_2.rst>`_
+     - retimed RTL
+     - placed / global route
+     - -529.6 / -876.0
+     - -50.8 / -164.4
+     - +23.6
+     - 71,985
+     - not routed
+     - 75,257 (10.1%)
+   * - `top-7 <top_place_2.rst>`_
+     - retimed RTL, input stage in the lower rows
+     - placed / global route
+     - +42.0 / +5.1
+     - 0 / 0
+     - +19.4
+     - 29
+     - not routed
+     - 74,473 (8.7%)
    * - `top-power <top_power.rst>`_
      - committed RTL
      - floorplan
@@ -132,7 +150,7 @@ Synthesis runs are in ``synthesis.rst``.
      - 
      - IR drop 5.9% VDD, 6.2% VSS
 
-Slice-6 and top-5 are the present state of the flow. Slice-4 to slice-6
+Slice-6 and top-7 are the present state of the flow. Slice-4 to slice-6
 start from the slice-3 database, and their routing runs are in
 ``slice_route.rst``. "Committed RTL" is the
 RTL at the change that registers the counter events, synthesized with
@@ -140,3 +158,8 @@ RTL at the change that registers the counter events, synthesized with
 and 19 clk chains and one pclk chain at the top. The floorplan and scan
 check passed on slice-2, slice-3 and top-3 to top-5, and failed as it should
 on a flipped SRAM (`layout_check.rst <layout_check.rst>`_).
+"Retimed RTL" is the RTL that registers the rasterizer word after its climb,
+synthesized against the placed slice's view, with 21 clk chains and one
+pclk chain at the top. The check passed on top-7 and failed on top-6, which
+traced only 20 of its clk chains. The top-power figures were the same on the
+floorplan of top-7.

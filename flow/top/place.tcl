@@ -20,13 +20,19 @@ set_wire_rc -clock -layer M5
 # near M3's resistance, makes repair string a buffer every 15 um along them.
 set_wire_rc -signal -layer M4
 
-# Inclusive regions: the input registers at the west end of the south strip, each fq stage above its slice
+# Inclusive regions: the input stage at the west end of the south strip, each fq stage above its slice
 source $flow_dir/regions.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set strip_top [expr {$south_strip - $macro_halo}]
-hold_in_region input_stage [list $top_core_margin $top_core_margin $input_stage_width $strip_top] \
-  [insts_matching $input_stage_cells]
+
+# The input stage takes the lower rows of the corner together with the gates between its
+# registers, because a region is closed to every other cell. Over the full strip height it
+# kept out those gates and the repeaters of u_slice0's south pins, which legalization then
+# pushed into the west margin and the first channel.
+set input_stage_top [expr {$top_core_margin + $input_stage_height}]
+hold_in_region input_stage [list $top_core_margin $top_core_margin $input_stage_width $input_stage_top] \
+  [add_feeding_logic [insts_matching $input_stage_cells]]
 
 set north_edge [expr {$south_strip + $die_height + $macro_halo}]
 set band_top [expr {$north_edge + $fq_band_height}]
@@ -40,6 +46,7 @@ foreach index {0 1 2 3} {
 # to the slice buses. Repair may still put its repeaters there.
 set slice_boxes [lmap index {0 1 2 3} {[$block findInst u_slice$index] getBBox}]
 set bus_areas [list [list $input_stage_width $top_core_margin [expr {$top_width - $top_core_margin}] $strip_top]]
+lappend bus_areas [list $top_core_margin $input_stage_top $input_stage_width $strip_top]
 for {set index 1} {$index < 4} {incr index} {
   set west [lindex $slice_boxes [expr {$index - 1}]]
   set east [lindex $slice_boxes $index]

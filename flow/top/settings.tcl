@@ -66,5 +66,6 @@ set top_scan_domains [list clk $top_clk_chains pclk $top_pclk_chains]
 # Register stages held near their pins and slices
 set input_stage_cells {u_rast_in.* u_rate_unit.in_word* u_rate_unit.in_valid*}
 set input_stage_width 206.0
+set input_stage_height 10.8
 set fq_stage_cells {u_distributor.g_slice\\\[%d\\\].stage_*}
 set fq_band_height 5.4
