@@ -134,6 +134,13 @@ module lqp_tb;
     );
   end
 
+  // Open warps of the packer, as in the design's own sizing
+`ifdef LQP_OPEN_WARPS
+  localparam int OPEN_WARPS = `LQP_OPEN_WARPS;
+`else
+  localparam int OPEN_WARPS = 2;
+`endif
+
   // Run settings
   string test_name;
   int seed;
@@ -753,6 +760,13 @@ module lqp_tb;
     check("drain", idle(), $sformatf("block not idle %0d cycles after the last input", limit));
   endtask
 
+  // STATUS from a snapshot taken after the call, since a STAT_VALUE read waits for a fresh one
+  task automatic fresh_status(logic [31:0] want);
+    logic [31:0] value;
+    apb_read(ADDR_STAT_VALUE, value);
+    apb_expect(ADDR_STATUS, want, 32'h1ff);
+  endtask
+
   // Counters against the scoreboard, once the block is idle
   task automatic check_counters(bit with_status = 1);
     logic [31:0] value;
@@ -1028,8 +1042,61 @@ module lqp_tb;
     rast_gap_percent = 0;
     rtex_gap_percent = 0;
     junk_fields = 0;
+
+    // Stalled input where neighbouring quads need different sample counts
+    // Fine quads of a one-sample 2x1 draw are mixed with 1x1 quads of a four-sample draw.
+    // Every 1x1 quad fills the partial-quad queue one place, so the input is often held
+    // with a coarse quad's completing fine quad in one of its two stages and a 1x1 quad
+    // right behind it. One credit and slow returns keep the queue full.
+    set_credits(1);
+    set_timeout(255);
+    set_draw(0, draw_word(4'h1, 3'd0, 3'd0, 2'd0));
+    set_draw(1, draw_word(4'h0, 3'd0, 3'd0, 2'd2));
+    for (int k = 0; k < 4; k++) begin
+      core_setting[k].spurious_credits = 0;
+      core_setting[k].return_gap_percent = 0;
+      core_setting[k].select_stall_percent = 0;
+      core_setting[k].mask_mode = MASK_COVERED;
+      core_setting[k].discard_percent = 0;
+    end
+    set_all_cores(30, 40, 1, 2);
+    word_mode = WORDS_ONE_PER_SLICE;
+    for (int k = 0; k < 4; k++) begin
+      alternating_tile(k, 0);
+      alternating_tile(k, 1);
+    end
+    drain(20000);
     check_counters();
   endtask
+
+  // 120 fine quads of draw 0 on the upper half and 1x1 quads of draw 1 on the lower half.
+  // Order 0 takes one of each in turn, order 1 puts one 1x1 quad ahead of each coarse quad.
+  function automatic void alternating_tile(int slice, int order);
+    int tile_x;
+    int tile_y;
+    next_tile(slice, tile_x, tile_y);
+    for (int i = 0; i < 120; i++) begin
+      logic [63:0] upper;
+      logic [63:0] lower;
+      upper = make_quad(i == 0, 0, 0, 4'h0, 1, tile_x, tile_y, i % 16, i / 16, 16'hffff);
+      lower = make_quad(0, i == 119, 1, 4'h0, 2, tile_x, tile_y, i % 16, 8 + i / 16, 16'hffff);
+      if (order == 0) begin
+        slice_stream[slice].push_back(upper);
+        slice_stream[slice].push_back(lower);
+      end else if (i % 2 == 0) begin
+        upper[1] = 1'b0;
+        lower[1] = i == 0;
+        slice_stream[slice].push_back(lower);
+        slice_stream[slice].push_back(upper);
+      end else begin
+        slice_stream[slice].push_back(upper);
+        if (i == 119)
+          slice_stream[slice].push_back(lower);
+      end
+    end
+    tile_rates[slice].push_back(64'h0);
+    tile_open[slice] = 0;
+  endfunction
 
   // Every map row in use while the cores hold their returns
   task automatic test_map_rows();
@@ -1075,6 +1142,32 @@ module lqp_tb;
     drain(8000);
     for (int k = 0; k < 4; k++)
       check("map rows", stats[k].rows_peak == 64, $sformatf("slice %0d peak rows %0d", k, stats[k].rows_peak));
+
+    // A draw stays busy while its warps wait in a core, one slice at a time
+    set_draw(3, draw_word(4'h0, 3'd0, 3'd0, 2'd0));
+    for (int k = 0; k < 4; k++) begin
+      prim_t prims [$];
+      prim_t block;
+      block.draw = 3;
+      block.rate = 4'h0;
+      block.x0 = 0;
+      block.y0 = 0;
+      block.width = 8;
+      block.height = 4;
+      block.cover_mode = COVER_FULL;
+      block.order = 0;
+      prims.push_back(block);
+      core_setting[k].hold_returns = 1;
+      queue_tile(k, prims, 64'h0, 1);
+      wait_sent(2000);
+      clk_cycles(100);
+      check("map rows", model.slices[k].pending.size() == 0,
+            $sformatf("slice %0d has %0d quads undispatched with its returns held", k, model.slices[k].pending.size()));
+      fresh_status(32'h108);
+      core_setting[k].hold_returns = 0;
+      drain();
+      fresh_status(32'h100);
+    end
     check_counters();
   endtask
 
@@ -1096,13 +1189,19 @@ module lqp_tb;
     word_mode = WORDS_RANDOM;
     fill_percent = 90;
 
+    // An odd number of FLUSH writes leaves the request toggle set across the core resets
+    flush();
+
     // rst_n alone mid-traffic, at several places in the cycle
+    // The counters are read after each one, because an event in the last cycle before
+    // the reset must not reach a counter that the reset has cleared.
     foreach (fractions[i]) begin
       reset_traffic(3);
       clk_cycles(60 + 37 * i);
       core_reset(fractions[i], 4, i % 2);
       reset_traffic(2);
       drain();
+      check_counters();
     end
     apb_expect(ADDR_CREDITS, 32'h2, 32'hf);
     apb_expect(ADDR_DRAW + 12'h4, draw_value[1], 32'h377f);
@@ -1337,7 +1436,75 @@ module lqp_tb;
       check("coarse rate", lowest >= 900, $sformatf("%0d fine quads in 1000 cycles at %s", lowest, names[r]));
       drain();
     end
+
+    // One covered sample alone in one fine quad of each coarse quad, at 2x4 and 4x2 with two samples
+    set_draw(2, draw_word(4'h9, 3'd0, 3'd0, 2'd1));
+    set_draw(3, draw_word(4'h6, 3'd0, 3'd0, 2'd1));
+    for (int n = 0; n < 16; n++)
+      sparse_tile(n % 4, 2 + (n / 4) % 2, 1 + (n / 4) % 2, 2 - (n / 4) % 2, n / 8);
+    drain();
+    check_counters();
   endtask
+
+  // Coarse quad c is trial part*32 + c, which picks the lone fine quad (trial / 8) and
+  // its covered sample (trial % 8, as pixel and sample of a two-sample draw)
+  function automatic void sparse_tile(int slice, int draw, int x_log2, int y_log2, int part);
+    int tile_x;
+    int tile_y;
+    int width;
+    int height;
+    width = 1 << x_log2;
+    height = 1 << y_log2;
+    next_tile(slice, tile_x, tile_y);
+    for (int n = 0; n < 256; n++) begin
+      int c;
+      int j;
+      int trial;
+      int qx;
+      int qy;
+      logic [15:0] samples_covered;
+      c = n / 8;
+      j = n % 8;
+      trial = part * 32 + c;
+      samples_covered = (j == trial / 8) ? 16'(1) << ((trial % 8) / 2 * 4 + trial % 2) : 16'hffff;
+      qx = (c % (16 / width)) * width + j % width;
+      qy = (c / (16 / width)) * height + j / width;
+      slice_stream[slice].push_back(make_quad(n == 0, n == 255, draw, 4'h0, 1, tile_x, tile_y, qx, qy,
+                                              samples_covered));
+    end
+    tile_rates[slice].push_back(64'h0);
+    tile_open[slice] = 0;
+  endfunction
+
+  // One tile: lower sets held by draws 2 and up, the older warp (draw 0) at the position
+  // in the set under test, then a draw 1 quad on the same fine quad whose warp fills.
+  // A draw 0 quad elsewhere sits between the two, so the newer quad is compared with
+  // the set's stored overlap map and not with the entry that is being placed.
+  function automatic void overlap_trial(int slice, int position, int set);
+    int tile_x;
+    int tile_y;
+    int others [$];
+    logic [63:0] quads [$];
+    next_tile(slice, tile_x, tile_y);
+    for (int i = 1; i <= set + 8; i++)
+      others.push_back((position + 17 * i) % 256);
+    for (int j = 0; j < set; j++)
+      quads.push_back(make_quad(0, 0, 2 + j, 4'h0, 10 + j, tile_x, tile_y, others[j] % 16, others[j] / 16,
+                                16'hffff));
+    quads.push_back(make_quad(0, 0, 0, 4'h0, 1, tile_x, tile_y, position % 16, position / 16, 16'hffff));
+    quads.push_back(make_quad(0, 0, 0, 4'h0, 1, tile_x, tile_y, others[set] % 16, others[set] / 16,
+                              16'hffff));
+    quads.push_back(make_quad(0, 0, 1, 4'h0, 2, tile_x, tile_y, position % 16, position / 16, 16'hffff));
+    for (int i = 1; i < 8; i++)
+      quads.push_back(make_quad(0, 0, 1, 4'h0, 2, tile_x, tile_y, others[set + i] % 16, others[set + i] / 16,
+                                16'hffff));
+    quads[0][1] = 1'b1;
+    quads[$][2] = 1'b1;
+    foreach (quads[i])
+      slice_stream[slice].push_back(quads[i]);
+    tile_rates[slice].push_back(64'h0);
+    tile_open[slice] = 0;
+  endfunction
 
   // Overlapping primitives at mixed rates and draws
   task automatic test_overlap();
@@ -1365,8 +1532,75 @@ module lqp_tb;
       end
     end
     drain();
+
+    // Every fine-quad position against an older warp in every set
+    set_credits(15);
+    set_timeout(255);
+    for (int d = 0; d < 8; d++)
+      set_draw(d, draw_word(4'h0, 3'd0, 3'd0, 2'd2));
+    set_all_cores(8, 16, 2, 4);
+    word_mode = WORDS_ONE_PER_SLICE;
+    for (int set = 0; set < OPEN_WARPS && set < 7; set++)
+      for (int position = 0; position < 256; position++)
+        for (int k = 0; k < 4; k++)
+          overlap_trial(k, position, set);
+    drain(40000);
+
+    // Entries one and four fine quads wide, with a 1x1 quad of another draw beside or on them
+    set_draw(0, draw_word(4'h4, 3'd0, 3'd0, 2'd2));
+    set_draw(2, draw_word(4'h6, 3'd0, 3'd0, 2'd1));
+    for (int n = 0; n < 96; n++) begin
+      int t;
+      int k;
+      t = n / 8;
+      k = (n / 2) % 4;
+      if (n % 2 == 0)
+        narrow_entry_tile(k, (t / 3) * 4 + t % 3, 2 * (t % 8));
+      else
+        wide_entry_tile(k, 4 * (t % 4), 2 * (t % 8), t);
+    end
+    drain();
     check_counters();
   endtask
+
+  // A 1x2 entry, a 1x1 quad in the next column, then the entry's second fine quad
+  function automatic void narrow_entry_tile(int slice, int qx, int qy);
+    int tile_x;
+    int tile_y;
+    next_tile(slice, tile_x, tile_y);
+    slice_stream[slice].push_back(make_quad(1, 0, 0, 4'h0, 1, tile_x, tile_y, qx, qy, 16'hffff));
+    entry_spacers(slice, tile_x, tile_y, qx, qy);
+    slice_stream[slice].push_back(make_quad(0, 0, 1, 4'h0, 2, tile_x, tile_y, qx + 1, qy, 16'hffff));
+    slice_stream[slice].push_back(make_quad(0, 1, 0, 4'h0, 1, tile_x, tile_y, qx, qy + 1, 16'hffff));
+    tile_rates[slice].push_back(64'h0);
+    tile_open[slice] = 0;
+  endfunction
+
+  // Two 1x1 quads in another texel row let the new entry reach the buffer's flops, so the
+  // quad that follows is compared with the stored entry and not with the one being written
+  function automatic void entry_spacers(int slice, int tile_x, int tile_y, int qx, int qy);
+    for (int i = 0; i < 2; i++)
+      slice_stream[slice].push_back(make_quad(0, 0, 1, 4'h0, 3, tile_x, tile_y, qx + i, (qy + 8) % 16, 16'hffff));
+  endfunction
+
+  // A 4x2 entry after its first fine quad, a 1x1 quad of another draw on one of its
+  // other fine quads, then the rest of the entry
+  function automatic void wide_entry_tile(int slice, int qx, int qy, int trial);
+    int tile_x;
+    int tile_y;
+    int spot;
+    next_tile(slice, tile_x, tile_y);
+    spot = 1 + trial % 7;
+    slice_stream[slice].push_back(make_quad(1, 0, 2, 4'h0, 1, tile_x, tile_y, qx, qy, 16'hffff));
+    entry_spacers(slice, tile_x, tile_y, qx, qy);
+    slice_stream[slice].push_back(make_quad(0, 0, 1, 4'h0, 2, tile_x, tile_y, qx + spot % 4, qy + spot / 4,
+                                            16'hffff));
+    for (int i = 1; i < 8; i++)
+      slice_stream[slice].push_back(make_quad(0, i == 7, 2, 4'h0, 1, tile_x, tile_y, qx + i % 4, qy + i / 4,
+                                              16'hffff));
+    tile_rates[slice].push_back(64'h0);
+    tile_open[slice] = 0;
+  endfunction
 
   // Draws with entries still in a partial-quad buffer
   function automatic logic [7:0] draws_in_buffers();
