@@ -1,0 +1,91 @@
+# Top routing on M2 to M7
+
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+set results $::env(LQP_RESULTS)
+set slice_views $::env(LQP_SLICE_VIEWS)
+source $flow_dir/slice/settings.tcl
+source $flow_dir/top/settings.tcl
+read_corner_views {slow fast}
+foreach corner {slow fast} {
+  read_liberty -corner $corner $slice_views/lqp_slice_$corner.lib
+}
+set_thread_count 4
+
+read_db $results/3_cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(LQP_SDC)
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $top_signal_layers -clock $top_clock_layers
+set_wire_rc -clock -layer M5
+set_wire_rc -signal -layer M4
+
+# Global route
+# M7 keeps its full room. Over the slices it is cut into short columns by the supply via
+# stacks from M9, and with the 25% taken off there two repeater nets that cross u_slice0
+# found one track between two stacks where the column has two.
+set_global_routing_layer_adjustment M2-M6 0.25
+set_global_routing_layer_adjustment M7 0
+
+# The router goes on past an overflow whose tracks are free in detail, and writes the
+# congestion report only when there is one, so a report left from an earlier run is removed
+# first and a new one stops the stage.
+proc stop_on_overflow {report} {
+  if {[file exists $report] && [file size $report] > 0} {
+    error "global route overflows, see $report"
+  }
+}
+file delete -force $results/4_1_congestion.rpt $results/4_2_congestion.rpt
+global_route -congestion_report_file $results/4_1_congestion.rpt -verbose
+stop_on_overflow $results/4_1_congestion.rpt
+write_db $results/4_1_groute.odb
+
+# Port budgets go by the mean register arrival, so the SDC is read again once wires are known
+estimate_parasitics -global_routing
+read_sdc $::env(LQP_SDC)
+set_propagated_clock [all_clocks]
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_tns -min
+
+# Repair on the global routes
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0 -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $results/4_2_congestion.rpt
+stop_on_overflow $results/4_2_congestion.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_tns -min
+
+# Antennas
+if {[check_antennas -report_file $results/4_antenna.rpt] > 0} {
+  repair_antennas -iterations 5 -ratio_margin 30
+}
+write_db $results/4_2_groute.odb
+
+# Detailed route
+detailed_route -output_drc $results/4_route_drc.rpt -verbose 1
+check_antennas -report_file $results/4_antenna_routed.rpt
+write_db $results/4_route.odb
+
+# Extracted wires for the repairs of the next stage, after the write because extraction
+# drops the router's patches from the database
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $results/4_route.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $results/4_route.spef
+}
+read_sdc $::env(LQP_SDC)
+set_propagated_clock [all_clocks]
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_tns -min
+report_design_area
