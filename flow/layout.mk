@@ -11,7 +11,8 @@ TOP_SDC ?= flow/constraints/lqp_top.sdc
 COMMON_SCRIPTS := flow/platform.tcl flow/pins.tcl $(wildcard flow/scan/*.tcl) rtl/lqp_pkg.sv
 SLICE_LATE_SCRIPTS := $(addprefix flow/slice/,cts.tcl route.tcl eco.tcl finish.tcl views.tcl)
 SLICE_SCRIPTS := $(COMMON_SCRIPTS) $(filter-out $(SLICE_LATE_SCRIPTS),$(wildcard flow/slice/*.tcl)) flow/pdn/slice.tcl
-TOP_SCRIPTS := $(COMMON_SCRIPTS) flow/slice/settings.tcl $(wildcard flow/top/*.tcl) flow/pdn/top.tcl
+TOP_LATE_STAGES := $(addprefix flow/top/,cts.tcl route.tcl eco.tcl finish.tcl)
+TOP_SCRIPTS := $(COMMON_SCRIPTS) flow/slice/settings.tcl $(filter-out $(TOP_LATE_STAGES),$(wildcard flow/top/*.tcl)) flow/pdn/top.tcl
 PICTURES := doc/pictures
 
 slice_env = LQP_RESULTS=$(SLICE_LAYOUT) LQP_NETLIST=$(SLICE_NETLIST) LQP_SDC=$(SLICE_SDC)
@@ -27,7 +28,7 @@ endef
 
 .PHONY: place-slice place-top power-top strip-route-top
 .PHONY: cts-slice route-slice eco-slice final-slice views-slice
-.PHONY: check-floorplan check-floorplan-slice check-floorplan-top check-floorplan-bad layout-pictures
+.PHONY: check-floorplan check-floorplan-slice check-floorplan-top check-floorplan-bad layout-pictures routed-picture-slice
 
 # Slice: floorplan with scan flops, placement with stitched chains, then the views for the top
 $(SLICE_LAYOUT)/1_floorplan.odb: $(SLICE_NETLIST) $(SLICE_SDC) $(SLICE_SCRIPTS)
@@ -114,3 +115,12 @@ layout-pictures: $(SLICE_LAYOUT)/2_place.odb $(TOP_LAYOUT)/2_place.odb
 	  LQP_AREA="0 110 120 175" LQP_PICTURE=$(PICTURES)/top_placed_northwest.png $(OPENROAD) -exit flow/pictures.tcl
 	QT_QPA_PLATFORM=offscreen LQP_DEF=$(TOP_LAYOUT)/1_floorplan.def LQP_EXTRA_LEF=$(SLICE_LAYOUT)/lqp_slice.lef \
 	  LQP_SHOW_GRID=1 LQP_PICTURE=$(PICTURES)/top_grid.png $(OPENROAD) -exit flow/pictures.tcl
+
+# Picture of the routed slice
+routed-picture-slice: $(SLICE_LAYOUT)/final.gds
+	mkdir -p $(PICTURES)
+	QT_QPA_PLATFORM=offscreen LQP_DEF=$(SLICE_LAYOUT)/final.def LQP_PICTURE=$(SLICE_LAYOUT)/routed.png \
+	  $(OPENROAD) -exit flow/pictures.tcl
+	convert $(SLICE_LAYOUT)/routed.png -colors 32 PNG8:$(PICTURES)/slice_routed.png
+
+-include flow/top.mk

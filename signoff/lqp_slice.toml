@@ -55,3 +55,25 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 scheme = "other"
 from = ["rst_n"]
 reason = "the top's reset synchronizer releases rst_n on a clk edge, and its assertion only clears state and gates the handshake outputs"
+
+# Inputs that the slice never reads
+[[allow]]
+what = "unread_input"
+names = ["fq_data[60]", "fq_data[61]", "fq_data[62]", "fq_data[63]", "wret_data[39]"]
+reason = "reserved by the interface specification"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_merge_en"]
+reason = "MERGE_EN has no effect in the base revision (the interface specification, section APB registers, CTRL)"
+
+[[allow]]
+what = "unread_input"
+names = ["fq_data[1]"]
+reason = "tile_first of the fine-quad record (the interface specification, section Fine-quad record); the slice closes tiles on tile_last alone"
+
+# Outputs that the slice drives as 0
+[[allow]]
+what = "constant_output"
+names = ["ssel_data[68]", "ssel_data[69]", "ssel_data[70]", "ssel_data[71]", "ssel_data[72]", "ssel_data[73]", "ssel_data[74]", "ssel_data[75]", "ssel_data[76]", "ssel_data[77]", "ssel_data[78]", "ssel_data[79]", "ssel_data[80]", "ssel_data[81]", "ssel_data[82]", "ssel_data[83]", "ssel_data[84]", "ssel_data[85]", "ssel_data[86]", "ssel_data[87]", "ssel_data[88]", "ssel_data[89]", "ssel_data[90]", "ssel_data[91]", "ssel_data[92]", "ssel_data[93]", "ssel_data[94]", "ssel_data[95]"]
+reason = "reserved bits of the sample select beat, which the interface specification drives as 0 (section Sample select beat)"

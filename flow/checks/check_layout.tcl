@@ -359,7 +359,8 @@ run_check macros {
 
 # Scan chains, traced from each scan_in port
 
-# The flop whose SI a net reaches, through the buffers and inverters that repair put in
+# The flop whose SI a net reaches, through the buffers and inverters that repair put in.
+# Repair also strings clock inverters (CKINVDC) into long nets, a chain's links among them.
 proc scan_successor {net} {
   set nets [list $net]
   for {set depth 0} {$depth < 16 && [llength $nets]} {incr depth} {
@@ -374,7 +375,7 @@ proc scan_successor {net} {
         if {$pin eq "SI"} {
           return $inst
         }
-        if {$pin eq "A" && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        if {$pin eq "A" && [regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
           set output [[$inst findITerm Y] getNet]
           if {$output ne "NULL"} {
             lappend further $output

@@ -14,9 +14,20 @@ add_pdn_connect -grid slice -layers {M1 M2}
 add_pdn_connect -grid slice -layers {M2 M5}
 add_pdn_connect -grid slice -layers {M5 M6}
 
-# The SRAMs' own M4 straps meet the M5 straps that cross them
-define_pdn_grid -name srams -voltage_domains Core -macro -cells [list $map_master $pq_master] \
-  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_connect -grid srams -layers {M4 M5}
+# SRAM straps
+# The 5.4 um pitch above crossed a regfile (8.36 um wide) with only one or two M5 straps of
+# each net, so all of its current went through a few V4 and V5 cuts. Each SRAM now gets its
+# own M5 straps, five pairs at 1.4 um over a regfile and twelve at 2.7 um over a map SRAM,
+# joined to its M4 straps and to the M6 straps above. They start about 1 um inside the SRAM
+# and end farther from the far edge, so that they keep clear of the pins on either side.
+define_pdn_grid -name pq_rams -voltage_domains Core -macro -cells $pq_master
+add_pdn_stripe -grid pq_rams -layer M5 -width 0.12 -spacing 0.072 -pitch 1.4 -offset 1.1 -number_of_straps 5
+add_pdn_connect -grid pq_rams -layers {M4 M5}
+add_pdn_connect -grid pq_rams -layers {M5 M6}
+
+define_pdn_grid -name map_rams -voltage_domains Core -macro -cells $map_master
+add_pdn_stripe -grid map_rams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.1 -number_of_straps 12
+add_pdn_connect -grid map_rams -layers {M4 M5}
+add_pdn_connect -grid map_rams -layers {M5 M6}
 
 pdngen

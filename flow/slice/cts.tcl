@@ -13,30 +13,7 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer M5
 
-# Regfile pin edges on the M3 tracks
-# A mirrored regfile whose pin edge lies a few nm past an M3 track left about 280 router
-# markers against its own M4 supply pins. Each one is moved west by under one pitch, so
-# that its pin edge ends 1 nm short of a track, as the regfiles that routed clean do.
 set block [ord::get_db_block]
-set m3_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M3]]
-set m3_tracks [$m3_grid getGridX]
-set m3_origin [lindex $m3_tracks 0]
-set m3_pitch [expr {[lindex $m3_tracks 1] - $m3_origin}]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $pq_master || [$inst getOrient] ne "MY"} {
-    continue
-  }
-  set edge [[$inst getBBox] xMax]
-  set shift [expr {($edge - $m3_origin + 1) % $m3_pitch}]
-  if {$shift} {
-    lassign [$inst getLocation] x y
-    set status [$inst getPlacementStatus]
-    $inst setPlacementStatus PLACED
-    $inst setLocation [expr {$x - $shift}] $y
-    $inst setPlacementStatus $status
-    puts "[$inst getName] moved west by $shift nm"
-  }
-}
 
 # SRAM clock pins off their nets
 # The tree builder would put the SRAMs on a macro tree of their own, clocked far ahead of the

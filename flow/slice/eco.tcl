@@ -25,6 +25,66 @@ proc net_pins {block} {
   return $pins
 }
 
+# Flavour swaps along the worst paths, nearest the endpoint first. A swap keeps the cell's
+# layout, and one that gains nothing, or leaves the gate less than the guard on the other
+# check, is taken back. Each kept swap is added to flavour_swaps.
+set flavour_swaps {}
+proc swap_flavours {check target guard steps} {
+  global flavour_swaps
+  set block [ord::get_db_block]
+  set other [dict get {max slack_min min slack_max} $check]
+  set own [dict get {max slack_max min slack_min} $check]
+  set swapped 0
+  foreach path [find_timing_paths -path_delay $check -group_path_count 200 -endpoint_path_count 1 -slack_max $target] {
+    set endpoint [get_property $path endpoint]
+    foreach round {1 2} {
+      foreach point [lreverse [get_property $path points]] {
+        if {[get_property $endpoint $own] >= $target} {
+          break
+        }
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} {
+          continue
+        }
+        set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+        if {$inst eq "NULL" || [[$inst getMaster] isSequential]} {
+          continue
+        }
+        set old_master [$inst getMaster]
+        if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} [$old_master getName] -> base flavour]} {
+          continue
+        }
+        if {![dict exists $steps $flavour]} {
+          continue
+        }
+        set master [[ord::get_db] findMaster $base[dict get $steps $flavour]]
+        if {$master eq "NULL"} {
+          continue
+        }
+        set before [get_property $endpoint $own]
+        $inst swapMaster $master
+        if {[get_property $pin $other] < $guard || [get_property $endpoint $own] <= $before} {
+          $inst swapMaster $old_master
+        } else {
+          incr swapped
+          lappend flavour_swaps [$inst getName] [$master getName]
+        }
+      }
+    }
+    if {[get_property $endpoint $own] < $target} {
+      puts [format "%s miss left at %s: %.2f ps" [dict get {max setup min hold} $check] \
+        [get_full_name $endpoint] [get_property $endpoint $own]]
+    }
+  }
+  return $swapped
+}
+proc slow_hold_paths {target guard} {
+  return [swap_flavours min $target $guard {SL L L R}]
+}
+proc speed_setup_paths {target guard} {
+  return [swap_flavours max $target $guard {R L L SL}]
+}
+
 # Timing on the routed stage's extracted wires, with the port budgets taken again from them
 foreach corner {slow fast} {
   read_spef -corner $corner $results/4_route.spef
@@ -37,13 +97,60 @@ report_tns -max
 report_tns -min
 
 # Repairs on the extracted wires
-# Only hold misses are repaired here, with no margin. With the margin of the tree stage this
-# repair added about 900 buffers for 21 ends that already met hold. Setup is left alone,
-# because the repair at global route gained nothing on the misses that remain.
+# Repair only mends hold here, with no margin. With the margin of the tree stage it added
+# about 900 buffers for 21 ends that already met hold. Setup repair is left out, because at
+# global route it gained nothing on the misses that remained.
 set block [ord::get_db_block]
 set pins_before [net_pins $block]
 global_route -start_incremental
 repair_timing -hold -hold_margin 0
+
+# Input register misses that repair leaves
+# Repair stops a few ps short on some registers behind the input pins at FF, where the
+# register hangs on a late leaf of the tree, because its buffers cost those paths more setup
+# at SS than they have. Such a path first gets one SLVT buffer, which gains about 8 ps of
+# hold at FF for about 18 ps of setup at SS, on the input pin nearest its end that has the
+# room. Its gates are then moved to slower threshold flavours, nearest the register first,
+# which keeps the cells and the wiring. A step that gains no hold, or leaves less than the
+# guard of setup slack, is taken back. The target of 4 ps covers the change from these
+# estimates to the extracted wires.
+set hold_fix_buffer BUFx2_ASAP7_75t_SL
+set hold_fix_room 20
+set slack_guard 2
+set hold_target 4
+set hold_buffers 0
+foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max $hold_target] {
+  set endpoint [get_property $path endpoint]
+  foreach point [lreverse [get_property $path points]] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "input" || [get_property $pin is_port]} {
+      continue
+    }
+    if {[get_property $pin slack_max] < $hold_fix_room} {
+      continue
+    }
+    set hold_before [get_property $endpoint slack_min]
+    insert_buffer -buffer_cell $hold_fix_buffer -load_pins [list [get_full_name $pin]] \
+      -buffer_name hold_fix_buffer -net_name hold_fix_net
+    if {[get_property $endpoint slack_max] < $slack_guard || [get_property $endpoint slack_min] <= $hold_before} {
+      remove_buffers [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]]
+    } else {
+      incr hold_buffers
+    }
+    break
+  }
+}
+puts "hold buffers at input registers: $hold_buffers"
+
+# Slower flavours on the paths still short
+puts "gates moved to a slower flavour: [slow_hold_paths $hold_target $slack_guard]"
+
+# Setup misses that the hold buffers leave
+# The hold buffers of repair can take the last few ps of setup from an input register path.
+# Its gates then move to a faster flavour, nearest the register first, where their hold
+# slack keeps the guard. The target allows for the estimates as the hold target does.
+puts "gates moved to a faster flavour: [speed_setup_paths 3 $slack_guard]"
+
 detailed_placement
 global_route -end_incremental
 
@@ -71,6 +178,18 @@ foreach corner {slow fast} {
 }
 read_sdc $::env(LQP_SDC)
 set_propagated_clock [all_clocks]
+
+# Last flavour swaps on the extracted wires
+# The routing of the ECO moves some ends by a few ps. Swaps need no wiring, so a last round
+# runs here on the extracted wires, and the fill stage makes the same swaps in the database.
+set flavour_swaps {}
+puts "gates moved to a slower flavour on extracted wires: [slow_hold_paths 1 1]"
+puts "gates moved to a faster flavour on extracted wires: [speed_setup_paths 1 1]"
+set swap_file [open $results/5_eco_swaps.txt w]
+foreach {name master} $flavour_swaps {
+  puts $swap_file [list $name $master]
+}
+close $swap_file
 report_worst_slack -max
 report_worst_slack -min
 report_tns -max

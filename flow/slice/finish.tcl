@@ -8,6 +8,16 @@ set_thread_count 4
 
 read_db $results/5_eco.odb
 
+# Flavour swaps that the ECO made on its extracted wires
+set swap_file [open $results/5_eco_swaps.txt]
+foreach line [split [string trim [read $swap_file]] "\n"] {
+  if {$line ne ""} {
+    lassign $line name master
+    [[ord::get_db_block] findInst $name] swapMaster [[ord::get_db] findMaster $master]
+  }
+}
+close $swap_file
+
 # Fill
 filler_placement $fill_cells
 global_connect

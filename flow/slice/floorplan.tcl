@@ -36,11 +36,12 @@ set map_rams [instances_of $map_master]
 set map_width 33.25
 set map_height 46.8
 set east_x [expr {$core_right - $map_width}]
+set upper_y [expr {$core_margin + $map_height + $map_gap}]
 set map_places [list \
   [list $core_margin $core_margin] \
-  [list $core_margin [expr {$core_margin + $map_height}]] \
+  [list $core_margin $upper_y] \
   [list $east_x $core_margin] \
-  [list $east_x [expr {$core_margin + $map_height}]]]
+  [list $east_x $upper_y]]
 foreach name $map_rams place $map_places orient $map_orient {
   place_macro -macro_name $name -location $place -orientation $orient
 }
@@ -55,6 +56,30 @@ set pq_y [expr {$core_top - $pq_height}]
 foreach name $pq_rams orient $pq_orient {
   place_macro -macro_name $name -location [list $pq_x $pq_y] -orientation $orient
   set pq_x [expr {$pq_x + $pq_width + ($orient eq "MY" ? $pq_channel : 0)}]
+}
+
+# Mirrored regfile pin edges just short of an M3 track
+# A mirrored regfile whose pin edge lay 7 nm past an M3 track left about 280 router markers
+# against its own M4 supply pins. Each one is moved west by under one pitch, so that its pin
+# edge ends 1 nm short of a track, as the regfiles that routed clean do.
+set block [ord::get_db_block]
+set m3_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M3]] getGridX]
+set m3_origin [lindex $m3_tracks 0]
+set m3_pitch [expr {[lindex $m3_tracks 1] - $m3_origin}]
+foreach name $pq_rams {
+  set inst [$block findInst $name]
+  if {[$inst getOrient] ne "MY"} {
+    continue
+  }
+  set shift [expr {([[$inst getBBox] xMax] - $m3_origin + 1) % $m3_pitch}]
+  if {$shift} {
+    lassign [$inst getLocation] x y
+    set status [$inst getPlacementStatus]
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {$x - $shift}] $y
+    $inst setPlacementStatus $status
+    puts "$name moved west by $shift nm"
+  }
 }
 
 # Taps, with rows kept clear of the SRAMs' halos

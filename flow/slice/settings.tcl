@@ -11,6 +11,10 @@ set utilization_limit 55
 # Write-back map SRAMs: two stacks against the side edges, pins facing the centre
 set map_master fakeram7_64x256
 set map_orient {MY MY R0 R0}
+# The gap keeps the wire into an upper SRAM's lowest pin 0.144 um from the lower SRAM's M4
+# obstruction, twice the wide-metal spacing, and is a whole number of M4 pitches, so that the
+# upper SRAM's pins stay on the tracks.
+set map_gap 0.096
 
 # Partial-quad SRAMs: two pairs at the top of the centre, each pair facing across a channel
 set pq_master fakeregfile_128x64
