@@ -77,6 +77,33 @@ Synthesis runs are in ``synthesis.rst``.
      - 0
      - 4
      - 12,353 (54.8%)
+   * - `slice-7 <slice_route_2.rst>`_
+     - current RTL, 23,929 cells
+     - routed, ECO
+     - -0.03
+     - -0.00
+     - +2.0
+     - 0
+     - 0
+     - 12,409 (55.4%)
+   * - `slice-8 <slice_route_2.rst>`_
+     - current RTL, 23,929 cells
+     - routed, ECO
+     - met
+     - 0
+     - -0.2
+     - 0
+     - 0
+     - 12,392 (55.2%)
+   * - `slice-9 <slice_route_2.rst>`_
+     - current RTL, 23,929 cells
+     - routed, ECO
+     - +3.3
+     - 0
+     - +0.5
+     - 0
+     - 0
+     - 12,392 (55.2%)
    * - `top-1 <top_place.rst>`_
      - first synthesis
      - placed / global route
@@ -140,6 +167,15 @@ Synthesis runs are in ``synthesis.rst``.
      - 29
      - not routed
      - 74,473 (8.7%)
+   * - `top-8 <top_route.rst>`_
+     - top-7 database, d3 slice views
+     - tree / global route / routed, ECO
+     - -83.4 / -61.8 / -28.2 (sign-off -42.0)
+     - -0.08 / -0.14 / -0.04 (sign-off -0.06)
+     - +5.0 / +8.2 / +5.6 (sign-off +7.3)
+     - 0
+     - 0
+     - 75,727 (11.0%)
    * - `top-power <top_power.rst>`_
      - committed RTL
      - floorplan
@@ -150,9 +186,11 @@ Synthesis runs are in ``synthesis.rst``.
      - 
      - IR drop 5.9% VDD, 6.2% VSS
 
-Slice-6 and top-7 are the present state of the flow. Slice-4 to slice-6
+Slice-9 and top-7 are the present state of the flow. Slice-4 to slice-6
 start from the slice-3 database, and their routing runs are in
-``slice_route.rst``. "Committed RTL" is the
+``slice_route.rst``. Slice-7 to slice-9 are built by ``make views-slice``
+from the current RTL, which registers every slice input behind its pin, and
+their runs are in ``slice_route_2.rst``. "Committed RTL" is the
 RTL at the change that registers the counter events, synthesized with
 ``tools/synth.tcl`` into the layout's scratch folder, with 29 chains a slice
 and 19 clk chains and one pclk chain at the top. The floorplan and scan
