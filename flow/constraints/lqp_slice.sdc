@@ -59,12 +59,10 @@ set_output_delay {*}$outside -max 896 $slice_outputs
 set_output_delay {*}$outside -min 0 $slice_outputs
 
 # Scan ports
-# A scan_in pin comes straight from the top's own scan_in port and reaches only SI pins.
-# The scan flop stores SE ? SI : D, and the case analysis above holds scan_en, which drives
-# every SE pin, at 0 in this mode, so by the cell's own function no value on SI reaches a
-# flop. A scan_out pin reaches only the top's scan_out port, which the tester samples while
-# the chains shift. Their setup is therefore false in functional operation, and the shift
-# mode times them at 10 ns. Hold is kept in both modes.
+# A scan_in pin comes straight from the top's own scan_in port and reaches only SI pins,
+# which scan_en at 0 leaves unselected, and a scan_out pin reaches only the top's scan_out
+# port, which the tester samples while the chains shift. Their setup is therefore false in
+# functional operation, and the shift mode times them at 10 ns. Hold is kept in both modes.
 if {$mode eq "func"} {
   set_false_path -setup -from [get_ports scan_in*]
   set_false_path -setup -to [get_ports scan_out*]
