@@ -297,6 +297,13 @@ top's own ``clk`` chains and its ``pclk`` chain, so shift needs no lockup
 latch. The reset synchronizers' flops keep their asynchronous clear and stay
 out of the chains.
 
+In ``func`` the slice's ``scan_in`` and ``scan_out`` ports are false for setup.
+This follows from the scan flop's function, which stores ``SE ? SI : D``.
+The case analysis holds ``scan_en``, which drives every ``SE`` pin, at 0, so
+no value on an ``SI`` pin can reach a flop, and ``scan_out`` feeds only the
+top's ``scan_out`` port, which is sampled while the chains shift. The
+``shift`` mode times both at 10 ns, and hold stays timed in both modes.
+
 Floorplan
 ---------
 
