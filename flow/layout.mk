@@ -37,10 +37,11 @@ $(SLICE_LAYOUT)/1_floorplan.odb: $(SLICE_NETLIST) $(SLICE_SDC) $(SLICE_SCRIPTS)
 $(SLICE_LAYOUT)/2_place.odb: $(SLICE_LAYOUT)/1_floorplan.odb
 	$(call layout_step,$(slice_env),flow/slice/place.tcl,$(SLICE_LAYOUT)/2_place.log)
 
-$(SLICE_LAYOUT)/lqp_slice.lef: $(SLICE_LAYOUT)/2_place.odb
+# Early views of the placed slice, kept apart from the routed views that the top reads
+$(SLICE_LAYOUT)/lqp_slice_placed.lef: $(SLICE_LAYOUT)/2_place.odb
 	$(call layout_step,$(slice_env),flow/slice/abstract.tcl,$(SLICE_LAYOUT)/3_abstract.log)
 
-place-slice: $(SLICE_LAYOUT)/lqp_slice.lef
+place-slice: $(SLICE_LAYOUT)/lqp_slice_placed.lef
 
 # Slice: clock tree, routing, the last repairs, then fill, GDS and the views at each corner
 $(SLICE_LAYOUT)/3_cts.odb: $(SLICE_LAYOUT)/2_place.odb flow/slice/cts.tcl flow/slice/settings.tcl $(SLICE_SDC)
@@ -70,7 +71,7 @@ final-slice: $(SLICE_LAYOUT)/final.gds
 views-slice: $(SLICE_LAYOUT)/lqp_slice_fast.lib
 
 # Top
-$(TOP_LAYOUT)/1_floorplan.odb: $(TOP_NETLIST) $(TOP_SDC) $(SLICE_LAYOUT)/lqp_slice.lef $(TOP_SCRIPTS)
+$(TOP_LAYOUT)/1_floorplan.odb: $(TOP_NETLIST) $(TOP_SDC) $(SLICE_LAYOUT)/lqp_slice_fast.lib $(TOP_SCRIPTS)
 	$(call layout_step,$(top_env),flow/top/floorplan.tcl,$(TOP_LAYOUT)/1_floorplan.log)
 
 $(TOP_LAYOUT)/1_power.log: $(TOP_LAYOUT)/1_floorplan.odb

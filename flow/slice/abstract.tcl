@@ -14,5 +14,5 @@ source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
-write_abstract_lef -bloat_occupied_layers $results/$design.lef
-write_timing_model -library_name ${design}_slow $results/${design}_slow.lib
+write_abstract_lef -bloat_occupied_layers $results/${design}_placed.lef
+write_timing_model -library_name ${design}_slow $results/${design}_placed_slow.lib
