@@ -176,6 +176,15 @@ Synthesis runs are in ``synthesis.rst``.
      - 0
      - 0
      - 75,727 (11.0%)
+   * - `top-9 <top_route.rst>`_
+     - signed-off slice views (slice-9), ``make final-top``
+     - placed / tree / global route (stopped)
+     - +90.7 / +39.5 / not timed
+     - 0 / 0 / not timed
+     - not measured
+     - 60 gcell edges
+     - not routed
+     - not measured
    * - `top-power <top_power.rst>`_
      - committed RTL
      - floorplan
