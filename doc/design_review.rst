@@ -26,33 +26,36 @@ First review
      - blocking
      - A warp idle for ``TIMEOUT`` cycles (default 32) closes partial; the
        idle count is a register outside the P0 loop.
-     - bench run ``test=timeout``
+     - bench run ``test=timeout``; passes (it first failed: a full 1x1 warp
+       always won the dispatch buffer, so a timed-out warp now closes first)
    * - R2
      - 2x1 in one texel and 2x2 in another under one triangle map to one
        entry with per-rate numbering, and one block's coverage is lost.
      - blocking
      - Entry = texel x 8 + coarse quad in the texel; each entry keeps draw
        and rate, and a mismatch emits it.
-     - bench run ``test=alias``
+     - bench run ``test=alias``; passes
    * - R3
      - At 2x1 a fully covered tile opens all 128 entries, and a walk of every
        entry at the tile end stops input for 128 cycles.
      - serious
      - An entry leaves as soon as every lane is full; the walk visits valid
        entries only.
-     - bench run ``test=coarse_rate`` (figures ``quads_per_cycle_2x1`` and
-       ``_2x2``)
+     - bench run ``test=coarse_rate``; passes with 0.995 fine quads a cycle
+       at 2x1 and at 2x2
    * - R4
      - At ``OPEN_WARPS`` 1 a closed warp keeps its staging set for its eight
        beats, so a warp leaves every 16 cycles.
      - serious
      - The beats move to a one-warp dispatch buffer when the warp closes.
-     - bench run ``test=workload`` at ``OPEN_WARPS`` 1, 2 and 3
+     - bench run ``test=workload`` built at ``OPEN_WARPS`` 1, 2 and 3
+       (``tests/run_open_warps.sh``); a warp every 8 cycles at each
    * - R5
      - A map write ahead of a return read makes the return path 6 cycles.
      - minor
      - The return path is 4 cycles and waits at most one cycle for a write.
-     - bench assertion on return to first select, every run
+     - bench assertion on return to first select, every run; holds (worst
+       5 cycles)
    * - R6
      - A merged quad can hold more primitives than the beat can name.
      - blocking (final revision)
@@ -65,33 +68,39 @@ First review
      - The configuration loop resends everything after ``rst_n``; inputs stay
        not ready until it lands; quads before each slice's first tile start
        are dropped.
-     - bench run ``test=reset``
+     - bench run ``test=reset``; passes
    * - R8
      - A ready output from a flop with a synchronous reset stays high for one
        edge after the reset asserts, and a word is lost.
      - serious
      - Every ready and valid output is gated by its domain's asynchronously
        asserted reset.
-     - bench check on every handshake during reset, run ``test=reset``
+     - bench check on every handshake during reset, run ``test=reset``;
+       passes
    * - R9
      - The slice row draws 4.1 W/mm2, and a stock grid would drop about 3.3%
        there against the top's share.
      - blocking
      - Pad feeds, M8 and M9 straps at twice the density over the slice row,
        and the split of 0.5% slice and 2.5% top.
-     - power-grid analysis of the floorplanned top, then sign-off's drop
-       check at both levels
+     - power-grid analysis of the floorplanned top (``make power-top``):
+       with twice the stock mesh the slice row drops 2.77% (VDD) and 3.72%
+       (VSS), and the die 5.9% and 6.2% at the rate SRAMs, so the top's
+       2.5% share is not met yet; sign-off's drop check not yet run at the
+       top
    * - R10
      - Chains sized at flops/280 overflow 300 flops in the final revision.
      - serious
      - Chains = flops/250, rounded up.
-     - chain check on the placed slice, both revisions
+     - chain check on the placed slice: 29 chains, longest 244 flops; the
+       final revision not built yet
    * - R11
      - The port budgets across the slice boundary leave no room for OCV.
      - minor
      - The budget table per direction in the design plan.
      - flat timing at SS on ``u_slice3``'s ``ssel`` and ``u_slice0``'s
-       ``disp`` pairs
+       ``disp`` pairs; not run yet. The first routed top, timed with the
+       slice's views, misses by 42 ps on ``ssel3_ready`` and ``ssel2_ready``
    * - R12
      - Hold buffers on 1,632 SRAM inputs per slice are missing from the size
        and sit in the routing hot spot.
@@ -105,7 +114,9 @@ First review
      - minor
      - Those words climb over ``u_slice0`` on M7 and run east in the north
        strip.
-     - global route of the floorplanned top, overflow in the south strip
+     - global route of the placed top (run top-7): no overflow in the
+       south strip, 95,816 um of M2 guides there; the words stay out of the
+       strip east of x = 206 um
 
 Second review
 -------------
@@ -128,7 +139,8 @@ Second review
      - A quad first emits older overlapping entries of its texel; a quad
        joining a warp first closes any other open warp that overlaps it;
        cores return warps in order.
-     - bench run ``test=overlap``
+     - bench run ``test=overlap``, with a sweep over every fine-quad
+       position, open-warp set and slice; passes
    * - S2
      - After ``rst_n`` alone a core still returns a warp dispatched before
        the reset, and the row is then shared by two warps.
@@ -136,15 +148,15 @@ Second review
      - The cores are reset with ``rst_n`` and drop their partial and
        in-flight warps and credits (interface specification, section
        Resets).
-     - bench run ``test=reset`` with core models that follow that rule
+     - bench run ``test=reset`` with core models that follow that rule;
+       passes
    * - S3
      - With a read waiting on every return, a delayed map write is blocked
        again and holds the staging set.
      - serious
      - The write goes first; writes are at least 8 cycles apart, so a read
        waits at most one cycle.
-     - bench assertion on return to first select; run ``test=workload``
-       with one-quad warps returning every cycle
+     - bench assertion on return to first select in every run; holds
    * - S4
      - In the final revision a merge decided on a primitive's first fine
        quad splits that primitive when its later quad overlaps.
@@ -158,11 +170,12 @@ Second review
      - blocking (final revision)
      - The beat carries a 10-bit primitive for each lane, and the draw, rate
        and tile travel once a warp in a 5-bit header field.
-     - beat format checked in every bench run
+     - beat format checked in every bench run; passes
    * - S6
      - A draw-table entry is rewritten while an old quad of that draw waits,
        and an APB write completes before ``clk`` uses it.
      - serious
      - ``DRAW_BUSY`` and ``FLUSH`` let software drain a draw; a write
        completes only once ``clk`` uses it.
-     - bench run ``test=flush``
+     - bench runs ``test=flush`` and ``test=map_rows`` (``DRAW_BUSY``);
+       pass
