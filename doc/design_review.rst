@@ -86,8 +86,8 @@ First review
      - power-grid analysis of the floorplanned top (``make power-top``):
        with twice the stock mesh the slice row drops 2.77% (VDD) and 3.72%
        (VSS), and the die 5.9% and 6.2% at the rate SRAMs, so the top's
-       2.5% share is not met yet; sign-off's drop check not yet run at the
-       top
+       2.5% share is not met yet; sign-off's drop check passes in the slice
+       (0.37% VDD, 0.35% VSS, slice-9) and has not yet been run at the top
    * - R10
      - Chains sized at flops/280 overflow 300 flops in the final revision.
      - serious
@@ -107,7 +107,10 @@ First review
      - serious
      - SRAM clock pins 40 ps early; the outline sized after the clock tree
        and hold repair.
-     - hold-buffer count and utilization of the slice trial
+     - hold-buffer count and utilization of the slice trial: slice-9 ends
+       with 5,534 hold buffers (2,938 of them on scan inputs) and 55.2%
+       utilization after the tree, hold repair and ECO, from 49.7% placed;
+       sign-off hold is met at every corner (+0.5 ps)
    * - R13
      - The rasterizer and rate words in the south strip nearly double its
        worst crossing.
