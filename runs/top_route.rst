@@ -322,7 +322,6 @@ view. It placed at +90.7 ps and met setup after the tree (+39.5 ps, TNS 0),
 but global route stopped the stage, as ``route.tcl`` is meant to, with 60
 overflowed gcell edges::
 
-  [INFO GRT-0752] Incremental routing of 0 nets left an overflow of 382.
   Error: route.tcl, 60 global route overflows, see build/layout/lqp_top/4_2_congestion.rpt
 
 The overflow is horizontal and sits at the east end of the input stage's
