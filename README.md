@@ -2,9 +2,9 @@
 
 Ludwigite-QP is the variable-rate shading quad packer of a mobile GPU's pixel front end. It takes four fine quads a cycle from the rasterizer, combines each quad's shading rate with the tile's rate image, builds coarse quads in a partial-quad buffer and packs them into 32-lane warps for four shader cores. When a warp returns, it expands each lane into per-sample lane selects for the blend unit. It is built in ASAP7 at 900 MHz as a top level, `lqp_top`, with four hardened copies of `lqp_slice` and 34 SRAMs.
 
-![The placed slice: map SRAMs in mirrored stacks on the west and east edges, partial-quad SRAMs in the north centre](doc/pictures/slice_placed.png)
+![The routed slice: map SRAMs in mirrored stacks on the west and east edges, partial-quad SRAMs in the north centre](doc/pictures/slice_routed.png)
 
-**Status: not signed off.** The design is built at full size through placement at both levels, and the slice is routed to GDS. No level gives SIGNOFF PASS yet; every known miss stands in `signoff/pending`.
+**Status: not signed off.** The slice is routed to GDS and gives SIGNOFF PASS. The top is placed within its timing target and routed in a first pass, but it has not been signed off, and every known miss stands in `signoff/pending`.
 
 ## Targets
 
