@@ -40,3 +40,15 @@ top_supply_layer = "M6"
 [power]
 macro_mw.fakeregfile_128x64 = 4.0
 macro_mw.fakeram7_64x256 = 9.0
+
+# Outline fixed at RTL freeze: 166.32 x 109.08 um, the slice at 50% utilization after the
+# clock tree and hold repair. Both revisions keep it.
+[[goal]]
+figure = "die_area_um2"
+min = 18142.0
+max = 18142.4
+
+[[goal]]
+figure = "width_um"
+min = 166.31
+max = 166.33

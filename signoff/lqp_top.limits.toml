@@ -100,3 +100,15 @@ macro_mw.fakeram_256x64 = 5.0
 [[goal]]
 figure = "bench_quads_per_kcycle"
 min = 1000
+
+# Outline fixed at RTL freeze: 725.28 x 181.44 um (4.00:1), four slices in a row with
+# 12 um channels. Both revisions keep it.
+[[goal]]
+figure = "die_area_um2"
+min = 131594.5
+max = 131595.1
+
+[[goal]]
+figure = "width_um"
+min = 725.27
+max = 725.29
