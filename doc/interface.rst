@@ -308,9 +308,11 @@ belongs to one draw, one rate and one tile.
 Every covered sample of an accepted fine quad appears in exactly one
 dispatched lane. Each core starts with no warp outstanding. The block sends a
 warp only while fewer than ``CREDITS`` warps sent to that core are still
-without a ``dispK_credit`` pulse. The base revision puts one primitive in each
-coarse quad, so all four ``prim`` fields of a present quad are equal; the
-format allows four so that the final revision's merge fits in it.
+without a ``dispK_credit`` pulse. In the base revision, and in the final
+revision with ``MERGE_EN`` at 0, a coarse quad holds one primitive, so all
+four ``prim`` fields of a present quad are equal. After a merge (see
+Cross-primitive merge) a quad can hold up to four primitives, one for each
+lane, and each covered lane carries its own.
 
 Warp return
 ~~~~~~~~~~~
@@ -421,7 +423,8 @@ reads 0 and writes nothing; so does a write to a read-only register.
      - 0
      - bit 0 ``FLUSH`` (write 1: every slice emits its buffered entries and
        closes its open warps once; reads 0); bit 1 ``MERGE_EN`` (final
-       revision's merge; no effect in the base revision)
+       revision: 1 enables the cross-primitive merge; no effect in the base
+       revision)
    * - 0x008
      - ``CREDITS``
      - RW
@@ -484,7 +487,10 @@ Each slice has 32-bit wrapping counters, cleared by ``rst_n``.
    * - 8
      - cycles with a fine quad offered and not accepted
    * - 9
-     - quads merged (final revision; 0 in the base revision)
+     - fine quads merged (final revision): one count for each fine quad whose
+       coverage is written into an entry that holds a covered lane of another
+       primitive; 0 in the base revision, and it does not move while
+       ``MERGE_EN`` is 0
    * - 10 to 15
      - read 0
 
@@ -516,14 +522,16 @@ rounded down to multiples of ``X`` and ``Y``. A 1x1 quad is a whole coarse
 quad at once. At a coarser rate a fine quad adds its samples to the quad's
 entry in the partial-quad buffer, numbered as the texel (0 to 15) times 8 plus
 the coarse quad's place in the texel, counted row-major over the coarse quads
-that fit in the texel. Each entry keeps its draw, rate, primitive and each
-lane's coverage, where lane bit ``i`` is the ``i``-th sample of the coarse
-pixel in the order pixel row, pixel column, sample.
+that fit in the texel. Each entry keeps its draw and rate, and for each lane
+its coverage and primitive, where lane bit ``i`` is the ``i``-th sample of the
+coarse pixel in the order pixel row, pixel column, sample. A lane is covered
+when it holds at least one sample, and an entry holds another primitive when
+one of its covered lanes has another primitive.
 
 In order of arrival, a fine quad at a coarse rate:
 
 1. emits every other valid entry of its texel whose fine quads overlap its own
-   and whose primitive, draw or rate differs, lowest entry number first;
+   and that holds another primitive, draw or rate, lowest entry number first;
 2. emits its own entry first if that entry holds another primitive, draw or
    rate;
 3. adds its coverage to its entry (opening it if needed);
@@ -534,6 +542,137 @@ A 1x1 quad does the first step, then goes to the packer. At ``tile_last`` the
 quad is handled, then every valid entry leaves in entry order. ``FLUSH`` does
 the same walk between two quads. An emitted entry goes to the packer with its
 lanes' coverage; a lane with no coverage is a helper lane.
+
+Cross-primitive merge
+~~~~~~~~~~~~~~~~~~~~~
+
+This subsection holds for the final revision with ``MERGE_EN`` at 1. Two
+triangles of one draw that share an edge often share a coarse quad, each
+covering some of its coarse pixels. Without the merge they leave as two quads
+that are each part helper lanes. With it, the second primitive's coverage goes
+into the helper lanes of the entry that the first one opened, and the quad
+leaves once, carrying both.
+
+A fine quad covers a lane when its coverage, after the samples beyond the
+draw's sample count are dropped, sets at least one bit of that lane. For a
+fine quad of primitive ``P``, the other lanes of its entry are the entry's
+covered lanes whose primitive is not ``P``, and the fine quad overlaps the
+entry when it covers one of the other lanes. Overlap is decided on lanes and
+not on samples. A fine quad that covers only samples that another primitive
+left empty in a lane still overlaps, because a lane is shaded for one
+primitive.
+
+The merge changes steps 2 and 4 of Partial quads for a fine quad at a coarse
+rate whose own entry is valid with the same draw and rate. Because the entry
+number fixes the texel and the place in it, such an entry is the coarse quad
+at the same position in the tile. The fine quad then has one of three
+outcomes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - entry
+     - fine quad of ``P``
+     - outcome
+   * - holds no other lane
+     - any
+     - add: the coverage is added, as in step 3
+   * - holds other lanes
+     - does not overlap
+     - merge: ``P``'s coverage is written into its lanes, which were helper
+       lanes or lanes of ``P``; the other lanes keep their samples and
+       primitives (counter 9 counts the fine quad)
+   * - holds other lanes
+     - overlaps
+     - split: the other lanes leave at once as one coarse quad, in which the
+       lanes of ``P`` are helper lanes; the entry keeps the lanes of ``P``
+       and adds the fine quad's coverage
+
+When the entry holds no lane of ``P``, a split sends the whole entry, and the
+fine quad opens the entry alone, exactly as step 2 does in the base revision.
+An entry of another draw or rate is emitted whole by step 2 whatever
+primitives it holds. Step 1 is unchanged, since an entry of the texel other
+than the fine quad's own that overlaps its position always has another rate.
+A 1x1 quad never merges.
+
+Step 4 sends a full entry (every lane holding every sample of its coarse
+pixel) at once only when all its lanes have one primitive and the fine quad
+that made it full did not split it. Any other full entry is held in the buffer.
+Because every lane of a held entry is covered, a fine quad of a primitive that
+holds none of its lanes always overlaps it, so that fine quad splits it. The
+whole entry then leaves as one quad, and the fine quad opens the entry with its
+own coverage alone. A fine quad of one of the entry's own primitives follows
+the table like any other. A held entry also leaves by step 1, at the tile end
+and on ``FLUSH``. With this rule each fine quad sends at most one quad from
+its own entry, as in the base revision.
+
+An entry has four lanes, so a quad holds at most four primitives. On the
+dispatch beat each covered lane carries its own primitive in its ``prim``
+field and a helper lane carries that of the lowest covered lane, as the
+Dispatch beat section gives. Every lane of a quad still has the draw, rate and
+tile of the warp header.
+
+For example, take a draw at 2x2 with one sample, where each lane of a coarse
+quad is one fine quad. Primitive 5 covers the top-left fine quad, and the
+entry opens with lane 0. Primitive 6 then covers the two right-hand fine
+quads, which merge into lanes 1 and 3, and counter 9 counts 2. Primitive 7
+covers the bottom-left fine quad and merges into lane 2. All four lanes are
+now full, so the entry is held. When primitive 8, drawn over primitive 5,
+covers part of lane 0, it splits the entry. A quad with lanes ``1111`` and
+``prim`` fields 5, 6, 7 and 6 (lanes 0 to 3) leaves, and primitive 8 opens the
+entry alone.
+
+A split keeps a primitive's lanes together. Say primitive 5 covers lanes 0
+and 1 and primitive 6 merges into lane 2. When a later fine quad of
+primitive 6 covers samples of lane 0 that primitive 5 left empty, it overlaps.
+A quad with lanes ``0011`` (lanes 0 and 1) of primitive 5 leaves, and the
+entry keeps lane 2 and the new coverage of lane 0, both of primitive 6.
+
+A split's quad leaves where step 2's would, after the entries that step 1
+emits and before the fine quad's coverage is written. Merged lanes are
+separate coarse pixels, so the rules in Ordering hold for merged quads as they
+stand. The packer treats a merged quad by its position
+like any other coarse quad.
+
+Each fine quad's decision uses ``MERGE_EN`` as the slice has it when the
+fine quad reaches its entry, and a change acts from the next decision. The
+entries stay as they are. While ``MERGE_EN`` is 0 the base revision's four
+steps apply to every entry. A fine quad whose own entry holds another
+primitive, a merged entry included, emits that entry whole at step 2 as one
+quad with all its primitives, and opens it alone. A held entry is never
+written while ``MERGE_EN`` is 0 and waits to leave as above. Quads that the
+rasterizer sends after the ``CTRL`` write completes see the new value, and a
+quad sent earlier that is still in the block may see either value. A test
+that predicts the output exactly therefore changes ``MERGE_EN`` only while the
+rasterizer is held and every quad sent before has reached its entry.
+
+Where merged and held entries meet the other mechanisms of the block:
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - effect
+   * - ``tile_last`` walk and ``FLUSH``
+     - every valid entry leaves whole in entry order, merged and held
+       entries included, each as one quad with its lanes' primitives
+   * - ``DRAW_BUSY[d]``
+     - an entry of draw ``d`` counts whatever primitives it holds, so a held
+       entry keeps the bit at 1 until it leaves
+   * - ``TIMEOUT``
+     - counts the idle cycles of open warps only; an entry, held or not,
+       never times out
+   * - ``rst_n``
+     - clears every entry, merged or held, and counter 9; a fine quad whose
+       decision is in progress is lost, and ``MERGE_EN`` returns with the
+       configuration
+   * - ``presetn`` alone
+     - ``MERGE_EN`` returns to 0, and fine quads are decided with 0 from the
+       cycle in which the handshake lands; the entries stay as they are
+
+While ``MERGE_EN`` has been 0 since the last ``rst_n``, the final revision
+gives the base revision's output for the same inputs: the same transfers on
+every port in the same cycles, and the same value on every register read.
 
 Packer
 ~~~~~~

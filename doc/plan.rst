@@ -407,3 +407,27 @@ primitive still finds it. It adds a compare and merge to F2, a merge
 counter (code 9) and the enable bit ``MERGE_EN``. The outlines, slice
 placement, pins, power grid and SRAM placement stay as the base revision
 leaves them.
+
+The compare and merge sit in F2, on the word that the forwarding mux already
+selects. For each lane, an OR of its 16 coverage bits and a compare of its
+10-bit primitive with the arriving one give the other lanes. Against the
+arriving quad's lane mask, which F1 registers, they give the overlap. With
+``MERGE_EN`` and the draw and rate match, these bits choose between the base
+revision's add and displace and the new merge and split, and they pick each
+lane's write word: the arriving primitive with the combined coverage, the old
+lane unchanged, or the arriving primitive with no coverage. The SRAM path is
+the late one, so the lane compares are made on the SRAM data and on both
+forwarded words side by side, and the forwarding select picks the four result
+bits. That keeps the 10-bit compares off the path behind the forwarding mux.
+The read-modify-write path gains a primitive for each lane. In the base
+revision every lane was written with the arriving primitive, so only lane 0's
+was compared. Now the F3 data register is built lane by lane, and the writes
+forwarded from F3 and from the write before it carry each lane's own
+primitive, which the next quad's compare needs when it hits the same entry a
+cycle later. A split pushes one quad and writes the entry in the same cycle,
+as a displace does, so the stall of F2 still comes from flops. An entry that a
+split leaves full is held instead of taking a second push. The packer queue
+already carries four lane primitives, and helper lanes take the primitive of
+the lowest covered lane at the queue's output, outside F2. ``cfg_merge_en`` is
+registered at the slice input and read by F2, and the merge pulse reaches
+counter 9 through the same event register as the other counters.
