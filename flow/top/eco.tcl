@@ -53,8 +53,16 @@ report_shift_slack
 # than this estimate.
 set block [ord::get_db_block]
 set pins_before [net_pins $block]
+# repair_design runs only where a net breaks a slew, capacitance or fanout limit. Called on
+# a clean layout it buffers long nets over the slices all the same, and those buffers took
+# 95 ps from the dispatch outputs of u_slice0.
 global_route -start_incremental
-repair_design
+set limit_violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+  + [sta::max_fanout_violation_count]}]
+puts "nets over a slew, capacitance or fanout limit: $limit_violations"
+if {$limit_violations > 0} {
+  repair_design
+}
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 0
 detailed_placement

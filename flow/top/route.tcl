@@ -68,8 +68,11 @@ report_tns -max
 report_tns -min
 
 # Repair on the global routes
+# Timing alone is repaired here. repair_design on these routes buffered 12,946 nets that run
+# over the slices, for sharper edges that no limit asks for, while no net broke a slew,
+# capacitance or fanout limit. The buffers crowded the south strip, the incremental routes
+# took the input stage's clock nets round them, and those branches came out 280 ps late.
 global_route -start_incremental
-repair_design
 repair_timing -setup -setup_margin 0 -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
