@@ -29,27 +29,43 @@ set slice_middle [expr {$slice_gap + $die_width / 2}]
 set m9_offset [expr {fmod($slice_middle - ($mesh_width + $m9_spacing) / 2, $mesh_pitch) - $top_core_margin}]
 add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $m9_spacing -pitch $mesh_pitch \
   -offset $m9_offset -starts_with POWER
+
+# M7 straps of 0.544 um stand under the M9 straps, centre on centre, so that M6 meets M8 and
+# M9 through a strap and not through a landing. A landing of an M6-to-M9 stack takes the M9
+# strap's width, and the deck allows M7 no wider than 0.64 um across, nor at an even multiple
+# of 32 nm. 0.544 um is the widest width of the layer's table. Over the slices the same straps
+# come from the slices' grid.
+set m7_width 0.544
+set m7_spacing [expr {$mesh_width + $m9_spacing - $m7_width}]
+add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $m7_spacing -pitch $mesh_pitch \
+  -offset $m9_offset -starts_with POWER
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
 
-# V6 cuts need 0.078 um and V8 cuts 0.114 um of pitch to meet the deck's spacing. The stacks
-# keep M7 at its minimum width, one track, because the top's signals run vertically on M7
-# through both strips. A full 1.6 um landing at every crossing took a third of those tracks.
-add_pdn_connect -grid top -layers {M6 M9} -cut_pitch 0.114 -max_columns 2 -min_width_layers {M7}
+# Cut pitches from the deck's spacing: 45 nm between V6 cuts and between V7 cuts (32 nm cuts),
+# 57 nm between V8 cuts (40 nm cuts)
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
-# Slices: pdngen cuts the top's M8 over a block with a grid of its own, so the slices' grid
-# brings its own M8 straps, and stacks from the M6 pins to M9
-define_pdn_grid -name slices -voltage_domains Core -macro -cells lqp_slice
+# Slices: pdngen cuts the top's straps over a block with a grid of its own, so the slices'
+# grid brings its own M7 and M8 straps, at the top's places. The halo keeps the top's M5
+# straps 1 um off the slices' north edge, where signal wires turn into the slices' M5 pins.
+set slice_m7_offset [expr {fmod($top_core_margin + $m9_offset - $slice_gap, $mesh_pitch)}]
+set slice_m7_offset [expr {fmod($slice_m7_offset + $mesh_pitch, $mesh_pitch)}]
+define_pdn_grid -name slices -voltage_domains Core -macro -cells lqp_slice -halo {0 0 0 1.0}
+add_pdn_stripe -grid slices -layer M7 -width $m7_width -spacing $m7_spacing -pitch $mesh_pitch \
+  -offset $slice_m7_offset -starts_with POWER
 add_pdn_stripe -grid slices -layer M8 -width $mesh_width -spacing $m8_spacing -pitch $m8_pitch \
   -offset [expr {$core_margin + $m8_offset}]
-add_pdn_connect -grid slices -layers {M6 M9} -cut_pitch 0.114
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid slices -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid slices -layers {M8 M9} -cut_pitch 0.114
 
 # Rate SRAMs: eleven M5 straps of each net at 1.4 um over each SRAM, joined to its M4 pins and
-# to the top's M6. The top's stacks reach M9, because a stack in this grid would cut the top's
-# M8 over the SRAMs.
+# to the top's M6. The top's M7 straps reach M9 over them, because straps of this grid on M7
+# or M8 would cut the top's.
 define_pdn_grid -name rate_srams -voltage_domains Core -macro -cells $rate_master \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_stripe -grid rate_srams -layer M5 -width 0.12 -spacing 0.072 -pitch 1.4 -offset 1.1 -number_of_straps 11
