@@ -83,11 +83,40 @@ global_placement -incremental -timing_driven -density 0.5 -pad_left 1 -pad_right
 # A buffer at every port drives the last stretch of the slice buses, which repair
 # otherwise leaves to a repeater far from the pin. Sign-off wants one there too.
 buffer_ports -inputs -outputs
+
 estimate_parasitics -placement
 repair_design
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0
+
+# Repair takes out the port buffer of an input whose only load is a gate that it keeps for a
+# reset gate (rast_valid into the input stage's accept), and sign-off wants a buffer at every
+# port. Such an input gets its buffer again here, held against later repairs.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] == 0} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {$bare && [lsearch -exact $clock_ports [$bterm getName]] < 0} {
+    set buffer [insert_buffer -buffer_cell BUFx3_ASAP7_75t_SL -net [$net getName] \
+      -buffer_name port_buffer -net_name port_net]
+    set_dont_touch $buffer
+    puts "port buffer on [$bterm getName]"
+  }
+}
 detailed_placement
 check_placement -verbose
 write_db $results/2_place.odb
