@@ -67,6 +67,26 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+# APB inputs that no register reads
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32 bits wide at word addresses, and the interface specification has address bits 1:0 ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[11]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no register has a field in these write data bits (interface specification, APB registers), so writes ignore them"
+
+[[allow]]
+what = "unread_input"
+names = ["rast_data[58]", "rast_data[59]", "rast_data[60]", "rast_data[61]", "rast_data[62]",
+  "rast_data[63]", "rast_data[122]", "rast_data[123]", "rast_data[124]", "rast_data[125]",
+  "rast_data[126]", "rast_data[127]", "rast_data[186]", "rast_data[187]", "rast_data[188]",
+  "rast_data[189]", "rast_data[190]", "rast_data[191]", "rast_data[250]", "rast_data[251]",
+  "rast_data[252]", "rast_data[253]", "rast_data[254]", "rast_data[255]"]
+reason = "bits 63:58 of each fine-quad slot of the rasterizer word are reserved and ignored on input (interface specification, fine-quad record)"
+
 # Resets
 [[crossing]]
 scheme = "reset"
@@ -79,6 +99,29 @@ scheme = "other"
 from = ["rst_n", "presetn"]
 modes = ["shift"]
 reason = "test_mode bypasses both reset synchronizers, so the tester drives the resets directly"
+
+# Test and reserved paths that carry no functional data
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_slice*.scan_in"]
+modes = ["func"]
+reason = "scan_in reaches only the slices' scan inputs, which scan_en at 0 leaves unselected in functional operation; the shift mode times these paths"
+
+[[crossing]]
+scheme = "static"
+from = ["u_slice*.ssel_data[68]", "u_slice*.ssel_data[69]", "u_slice*.ssel_data[70]",
+  "u_slice*.ssel_data[71]", "u_slice*.ssel_data[72]", "u_slice*.ssel_data[73]",
+  "u_slice*.ssel_data[74]", "u_slice*.ssel_data[75]", "u_slice*.ssel_data[76]",
+  "u_slice*.ssel_data[77]", "u_slice*.ssel_data[78]", "u_slice*.ssel_data[79]",
+  "u_slice*.ssel_data[80]", "u_slice*.ssel_data[81]", "u_slice*.ssel_data[82]",
+  "u_slice*.ssel_data[83]", "u_slice*.ssel_data[84]", "u_slice*.ssel_data[85]",
+  "u_slice*.ssel_data[86]", "u_slice*.ssel_data[87]", "u_slice*.ssel_data[88]",
+  "u_slice*.ssel_data[89]", "u_slice*.ssel_data[90]", "u_slice*.ssel_data[91]",
+  "u_slice*.ssel_data[92]", "u_slice*.ssel_data[93]", "u_slice*.ssel_data[94]",
+  "u_slice*.ssel_data[95]"]
+to = ["ssel*_data"]
+reason = "bits 95:68 of the sample select beat are reserved and each slice drives them from tie cells (interface specification, sample select beat)"
 
 # Configuration crossing
 [[crossing]]
