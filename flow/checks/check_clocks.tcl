@@ -39,6 +39,7 @@ if {[catch {
   exit 1
 }
 
+# Sign-off's port-skew bar for ASAP7, 5% of the clk period (55.6 ps at 1,111 ps)
 set limit [expr {0.05 * [get_property [get_clocks clk] period]}]
 
 # Arrival of a rise at a clock pin, midway between early and late, in ps
@@ -212,8 +213,15 @@ if {$level eq "top"} {
       lassign [spread $facing] least mean most
       item "slice-clock/$name/$corner" [expr {abs($inside - $mean) <= $limit}] \
         [format "clk pin %.1f + view %.1f = %.1f ps, top registers %.1f ps" $arrival $view $inside $mean]
-      item "boundary-spread/$name/$corner" [expr {max($most - $inside, $inside - $least) <= $limit}] \
-        [format "%d top registers, %.1f / %.1f / %.1f ps" [dict size $facing] $least $mean $most]
+
+      # The port budgets across a slice's pins count from one mean arrival on both sides and keep
+      # no time for an offset between them. Every top register that faces the slice is therefore
+      # held to the port-skew bar, from the slice's registers (clk pin plus view) rather than from
+      # the top registers' own mean.
+      set worst [expr {max($most - $inside, $inside - $least)}]
+      item "boundary-spread/$name/$corner" [expr {$worst <= $limit}] \
+        [format "%d top registers, %.1f / %.1f / %.1f ps, %.1f ps off the slice's %.1f ps, limit %.1f ps" \
+          [dict size $facing] $least $mean $most $worst $inside $limit]
     }
   }
 }

@@ -406,71 +406,106 @@ run_check macros {
 
 # Scan chains, traced from each scan_in port
 
-# The flop whose SI a net reaches, through the buffers and inverters that repair put in.
-# Repair also strings clock inverters (CKINVDC) into long nets, a chain's links among them.
-proc scan_successor {net} {
-  set nets [list $net]
-  for {set depth 0} {$depth < 16 && [llength $nets]} {incr depth} {
-    set further {}
-    foreach current $nets {
-      foreach term [$current getITerms] {
-        if {![$term isInputSignal]} {
-          continue
-        }
-        set inst [$term getInst]
-        set pin [[$term getMTerm] getName]
-        if {$pin eq "SI"} {
-          return $inst
-        }
-        if {$pin eq "A" && [regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
-          set output [[$inst findITerm Y] getNet]
-          if {$output ne "NULL"} {
-            lappend further $output
-          }
-        }
+# Input and output pin of a cell with one signal input and one signal output, the buffers,
+# inverters and delay cells that repair strings into a chain's links, whatever their names
+set repeater_masters [dict create]
+proc repeater_pins {inst} {
+  global repeater_masters
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {![dict exists $repeater_masters $name]} {
+    set signals {}
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] ni {POWER GROUND}} {
+        lappend signals [list [$mterm getIoType] [$mterm getName]]
       }
     }
-    set nets $further
+    set signals [lsort -index 0 $signals]
+    set pins {}
+    if {![$master isBlock] && [lmap signal $signals {lindex $signal 0}] eq {INPUT OUTPUT}} {
+      set pins [lmap signal $signals {lindex $signal 1}]
+    }
+    dict set repeater_masters $name $pins
+  }
+  return [dict get $repeater_masters $name]
+}
+
+# Net driven by a repeater, NULL where its output is open, or empty for any other cell
+proc repeater_output {inst} {
+  set pins [repeater_pins $inst]
+  if {![llength $pins]} {
+    return ""
+  }
+  return [[$inst findITerm [lindex $pins 1]] getNet]
+}
+
+# The flop whose SI a net reaches through repeaters. A link of the routed top that climbs from
+# the south strip to the north strip carries as many as 36 of them, so the walk is bounded by the
+# nets it has seen and not by a depth.
+proc scan_successor {net} {
+  set nets [list $net]
+  set seen [dict create]
+  while {[llength $nets]} {
+    set nets [lassign $nets current]
+    if {[dict exists $seen $current]} {
+      continue
+    }
+    dict set seen $current 1
+    foreach term [$current getITerms] {
+      if {![$term isInputSignal]} {
+        continue
+      }
+      set inst [$term getInst]
+      if {[[$term getMTerm] getName] eq "SI"} {
+        return $inst
+      }
+      set output [repeater_output $inst]
+      if {$output ne "" && $output ne "NULL"} {
+        lappend nets $output
+      }
+    }
   }
   return ""
 }
 
-# Output ports that a net reaches through buffers and inverters, and the other pins it loads
+# Output ports that a net reaches through repeaters, and the other pins it loads
 proc buffered_loads {net} {
   set ports {}
   set pins {}
   set nets [lsearch -all -inline -not -exact [list $net] NULL]
-  for {set depth 0} {$depth < 64 && [llength $nets]} {incr depth} {
-    set further {}
-    foreach current $nets {
-      foreach bterm [$current getBTerms] {
-        if {[$bterm getIoType] eq "OUTPUT"} {
-          lappend ports [$bterm getName]
-        }
-      }
-      foreach term [$current getITerms] {
-        if {![$term isInputSignal]} {
-          continue
-        }
-        set inst [$term getInst]
-        if {[[$term getMTerm] getName] eq "A" && [regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
-          set output [[$inst findITerm Y] getNet]
-          if {$output ne "NULL"} {
-            lappend further $output
-          }
-        } else {
-          lappend pins "[$inst getName]/[[$term getMTerm] getName]"
-        }
+  set seen [dict create]
+  while {[llength $nets]} {
+    set nets [lassign $nets current]
+    if {[dict exists $seen $current]} {
+      continue
+    }
+    dict set seen $current 1
+    foreach bterm [$current getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        lappend ports [$bterm getName]
       }
     }
-    set nets $further
+    foreach term [$current getITerms] {
+      if {![$term isInputSignal]} {
+        continue
+      }
+      set inst [$term getInst]
+      set output [repeater_output $inst]
+      if {$output eq ""} {
+        lappend pins "[$inst getName]/[[$term getMTerm] getName]"
+      } elseif {$output ne "NULL"} {
+        lappend nets $output
+      }
+    }
   }
   return [list $ports $pins]
 }
 
-# Input port that drives a net through buffers and inverters, or empty
+# Input port that drives a net through repeaters, or empty
 proc buffered_source {net} {
-  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+  set seen [dict create]
+  while {$net ne "NULL" && ![dict exists $seen $net]} {
+    dict set seen $net 1
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "INPUT"} {
         return [$bterm getName]
@@ -482,10 +517,14 @@ proc buffered_source {net} {
         set driver $term
       }
     }
-    if {$driver eq "NULL" || ![regexp {^(BUF|INV|HB|CKINV)} [[[$driver getInst] getMaster] getName]]} {
+    if {$driver eq "NULL"} {
       return ""
     }
-    set net [[[$driver getInst] findITerm A] getNet]
+    set pins [repeater_pins [$driver getInst]]
+    if {![llength $pins]} {
+      return ""
+    }
+    set net [[[$driver getInst] findITerm [lindex $pins 0]] getNet]
   }
   return ""
 }
@@ -533,6 +572,10 @@ run_check scan {
       }
     }
     if {$length == 0} {
+      lassign [buffered_loads $net] ports pins
+      if {![llength [lsearch -all -inline -glob $pins */scan_in*]]} {
+        puts "[$bterm getName] reaches no scan flop and no slice chain"
+      }
       continue
     }
     lappend lengths $length
@@ -545,8 +588,11 @@ run_check scan {
       incr bad_end
     }
     lassign [buffered_loads $net] ports pins
-    if {[lsearch -all -inline $ports scan_out*] ne [list [string map {scan_in scan_out} [$bterm getName]]]} {
+    set outputs [lsearch -all -inline $ports scan_out*]
+    if {$outputs ne [list [string map {scan_in scan_out} [$bterm getName]]]} {
       incr strays
+      puts "[$bterm getName] ends after $length flops at [$last getName] ([[$last getMaster] getName]),\
+        which reaches [expr {[llength $outputs] ? [join $outputs {, }] : {no scan_out port}}]"
     }
   }
   if {$level eq "slice"} {

@@ -59,6 +59,18 @@ define swap_pins
 awk -v first='    - $(1) + NET' -v second='    - $(2) + NET' 'FNR == 1 { pass++ } index($$0, first) == 1 { pin = 1 } index($$0, second) == 1 { pin = 2 } pin && /PLACED|FIXED/ { if (pass == 1) place[pin] = $$0; else $$0 = place[3 - pin]; pin = 0 } pass == 2' $(3) $(3) > $(4)
 endef
 
+# The first SI pin that a buffer drives moved onto the first tie-low net, so that one chain
+# stops behind the repeaters of a link: $(call cut_chain,DEF,OUT)
+define cut_chain
+awk 'FNR == 1 { pass++ } /^COMPONENTS/, /^END COMPONENTS/ { if ($$3 ~ /^TIELO/) tie[$$2] = 1 } /^NETS/ { nets = 1 } /^END NETS/ { nets = 0 } \
+  nets && /^    - / { net = $$2 } \
+  nets && pass == 1 { input = ""; driven = 0; for (i = 1; i < NF - 2; i++) if ($$i == "(") { if ($$(i + 2) == "SI") input = "( " $$(i + 1) " SI )"; if ($$(i + 2) == "Y") driven = 1; if ($$(i + 1) in tie && tied == "") tied = net } \
+    if (input != "" && driven && pin == "") pin = input } \
+  nets && pass == 2 && (at = index($$0, pin)) { $$0 = substr($$0, 1, at - 1) substr($$0, at + length(pin) + 1) } \
+  nets && pass == 2 && /^    - / && net == tied { head = "    - " net; $$0 = head " " pin substr($$0, length(head) + 1) } \
+  pass == 2' $(1) $(1) > $(2)
+endef
+
 # Every cell made SLVT, every signal wire on a layer moved one up, scan_out[0] and scan_out[1]
 # on each other's nets: $(call bad_layout,DEF,LAYER,UPPER,OUT)
 define bad_layout
@@ -82,7 +94,8 @@ endef
 
 # Each new item must fail on a layout, view or report made bad for it. Besides the changes of
 # bad_layout, the slice loses its rows below 12 um, fq_valid is renamed and a north and a south
-# pin trade places. At the top u_slice3 moves 3 um east and rast_valid trades places with apb_psel.
+# pin trade places. At the top u_slice3 moves 3 um east and rast_valid trades places with apb_psel,
+# and on a copy of the good top one scan flop's SI is tied low.
 check-targets-bad:
 	mkdir -p $(BAD_TARGETS)/views
 	$(call bad_layout,$(SLICE_LAYOUT)/final.def,M6,M7,$(BAD_TARGETS)/slice_swapped.def)
@@ -94,6 +107,8 @@ check-targets-bad:
 	awk '/^    - u_slice3 lqp_slice / { $$7 += 3000 } { print }' $(BAD_TARGETS)/top_swapped.def > $(BAD_TARGETS)/top_moved.def
 	$(call swap_pins,rast_valid,apb_psel,$(BAD_TARGETS)/top_moved.def,$(BAD_TARGETS)/top.def)
 	$(call must_fail,LQP_STAGE=routed LQP_LEVEL=top LQP_DEF=$(BAD_TARGETS)/top.def LQP_SLICE_LEF=$(TOP_SLICE_VIEWS)/lqp_slice.lef $(OPENROAD) -exit flow/checks/check_layout.tcl,$(BAD_TARGETS)/top_layout.log,slvt-share signal-wires north-pins-edge south-pins-edge south-pins-order slice-channels slice-chains)
+	$(call cut_chain,$(TOP_LAYOUT)/final.def,$(BAD_TARGETS)/top_cut.def)
+	$(call must_fail,LQP_STAGE=routed LQP_LEVEL=top LQP_DEF=$(BAD_TARGETS)/top_cut.def LQP_SLICE_LEF=$(TOP_SLICE_VIEWS)/lqp_slice.lef $(OPENROAD) -exit flow/checks/check_layout.tcl,$(BAD_TARGETS)/top_cut.log,chained-flops)
 	$(call late_view,$(SLICE_LAYOUT)/lqp_slice_slow.lib,$(BAD_TARGETS)/views/lqp_slice_slow.lib)
 	$(call must_fail,$(targets_slice_clocks) LQP_SLICE_VIEWS=$(BAD_TARGETS)/views LQP_CORNER=slow $(PNR) -exit flow/checks/check_clocks.tcl,$(BAD_TARGETS)/slice_clocks.log,insertion/ports/slow)
 	$(call late_view,$(TOP_SLICE_VIEWS)/lqp_slice_slow.lib,$(BAD_TARGETS)/views/lqp_slice_slow.lib)
