@@ -186,3 +186,74 @@ Second review
        completes only once ``clk`` uses it.
      - bench runs ``test=flush`` and ``test=map_rows`` (``DRAW_BUSY``);
        pass
+
+Final revision review
+---------------------
+
+The cross-primitive merge was reviewed as the interface specification
+(section Cross-primitive merge and the sections it changed) and the design
+plan (section Final revision) describe it, against the requirement for the
+merge. The cases below failed as the documents first stood. Each fix is now
+in the documents, and the last column names the test that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by, status
+   * - F1
+     - A draw at 2x2 with one sample and ``MERGE_EN`` at 1. Primitive 5
+       opens an entry with lane 0 and primitive 6 merges into lanes 1 and 3.
+       With the rasterizer held, ``MERGE_EN`` is written to 0. The
+       bottom-left fine quad of primitive 7 then emits the entry whole at
+       step 2, as Cross-primitive merge requires, and a quad with lanes
+       ``1011`` and ``prim`` fields 5, 6, 5 and 6 is dispatched. The
+       Dispatch beat section states that with ``MERGE_EN`` at 0 all four
+       ``prim`` fields of a present quad are equal, so a beat check written
+       from it fails on correct output. ``presetn`` alone gives the same
+       case.
+     - minor
+     - Restrict that statement to the base revision and to the final
+       revision while ``MERGE_EN`` has been 0 since the last ``rst_n``, and
+       say that an entry merged earlier still leaves with all its primitives.
+     - final revision's bench, a run that clears ``MERGE_EN`` by a ``CTRL``
+       write and by ``presetn`` while a merged entry is open; open
+   * - F2
+     - The second example of Cross-primitive merge. Primitive 5 holds lanes
+       0 and 1, primitive 6 holds lane 2, and a fine quad of primitive 6
+       covers samples of lane 0 that primitive 5 left empty. After the split,
+       lane 0 must hold primitive 6 with that fine quad's samples alone. Of
+       the three lane write words in the design plan, only the arriving
+       primitive with the combined coverage gives primitive 6, and that
+       coverage still holds primitive 5's samples. Those samples would leave
+       twice, in the split's quad and again as primitive 6, which breaks the
+       rule that every covered sample is in exactly one dispatched lane.
+       Opening an entry and the displace need the same missing word.
+     - minor
+     - In the design plan, replace the arriving primitive with no coverage by
+       the arriving primitive with the fine quad's own coverage of that lane
+       (empty where it covers none), and keep the old coverage only in the
+       combined word, which serves lanes of the arriving primitive and
+       helper lanes on an add or a merge.
+     - final revision's bench, the split of the second example with the
+       check that each covered sample is dispatched once; open
+   * - F3
+     - The design plan sets each level's chain count to its flop count over
+       250, rounded up, and freezes the slice's scan pins at 29 chains
+       (7,070 flops). A final slice of more than 7,250 flops needs 30
+       chains by that rule. R10's case, in which 26 chains of 300 overflow,
+       puts the final slice above 7,800 flops, or 32 chains by the rule.
+       The limit of 300 flops a chain still holds up to 8,700 flops, but the
+       plan gives the final revision a chain rule that the frozen pins
+       cannot meet and no flop bound to check.
+     - minor
+     - State that the chain counts come from the base revision (29 a slice,
+       22 at the top) and stay frozen, that the final slice must keep its
+       29 chains at 300 flops or fewer each (at most 8,700 flops), and give
+       the final revision's expected flop count in Sizing.
+     - chain check on the placed final slice, 29 chains with none over 300
+       flops; open

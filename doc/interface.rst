@@ -309,10 +309,12 @@ Every covered sample of an accepted fine quad appears in exactly one
 dispatched lane. Each core starts with no warp outstanding. The block sends a
 warp only while fewer than ``CREDITS`` warps sent to that core are still
 without a ``dispK_credit`` pulse. In the base revision, and in the final
-revision with ``MERGE_EN`` at 0, a coarse quad holds one primitive, so all
-four ``prim`` fields of a present quad are equal. After a merge (see
-Cross-primitive merge) a quad can hold up to four primitives, one for each
-lane, and each covered lane carries its own.
+revision while ``MERGE_EN`` has been 0 since the last ``rst_n``, a coarse
+quad holds one primitive, so all four ``prim`` fields of a present quad are
+equal. After a merge (see Cross-primitive merge) a quad can hold up to four
+primitives, one for each lane, and each covered lane carries its own. An
+entry merged before ``MERGE_EN`` returns to 0 still leaves with all its
+primitives.
 
 Warp return
 ~~~~~~~~~~~

@@ -292,6 +292,9 @@ The design has full scan and clock gating. Clock gates are
 ``test_mode``. Chains hold at most 300 flops and never leave a slice. The
 chain count of each level is its flop count over 250, rounded up, which leaves
 room for the final revision's extra flops behind the same frozen scan pins.
+The counts are set by the base revision (29 chains in each slice, 22 of the
+top's own) and freeze with its pins, so the final revision keeps them and may
+hold up to 8,700 flops in a slice before a chain passes 300.
 The top's ``scan_in`` and ``scan_out`` carry the four slices' chains, then the
 top's own ``clk`` chains and its ``pclk`` chain, so shift needs no lockup
 latch. The reset synchronizers' flops keep their asynchronous clear and stay
@@ -414,8 +417,10 @@ selects. For each lane, an OR of its 16 coverage bits and a compare of its
 arriving quad's lane mask, which F1 registers, they give the overlap. With
 ``MERGE_EN`` and the draw and rate match, these bits choose between the base
 revision's add and displace and the new merge and split, and they pick each
-lane's write word: the arriving primitive with the combined coverage, the old
-lane unchanged, or the arriving primitive with no coverage. The SRAM path is
+lane's write word: the arriving primitive with the combined coverage (its
+own lanes and the helper lanes on an add or a merge), the old lane unchanged,
+or the arriving primitive with the fine quad's own coverage of that lane,
+empty where it covers none (on opening, a displace and a split). The SRAM path is
 the late one, so the lane compares are made on the SRAM data and on both
 forwarded words side by side, and the forwarding select picks the four result
 bits. That keeps the 10-bit compares off the path behind the forwarding mux.
