@@ -88,6 +88,17 @@ $(TOP_LAYOUT)/3_groute.odb: $(TOP_LAYOUT)/2_place.odb
 
 place-top: $(TOP_LAYOUT)/2_place.odb
 power-top: $(TOP_LAYOUT)/1_power.log
+
+# The grid analysis must fail on a grid with no M6-to-M7 vias over u_slice1
+BAD_GRID := $(TOP_LAYOUT)/bad_grid
+.PHONY: power-top-bad
+power-top-bad: $(TOP_LAYOUT)/1_floorplan.odb
+	mkdir -p $(BAD_GRID)
+	LQP_GOOD_ODB=$(TOP_LAYOUT)/1_floorplan.odb LQP_BAD_ODB=$(BAD_GRID)/1_floorplan.odb LQP_BAD_SLICE=u_slice1 \
+	  $(PNR) -exit flow/checks/drop_stacks.tcl > $(BAD_GRID)/drop_stacks.log 2>&1
+	if $(top_env) LQP_RESULTS=$(BAD_GRID) $(PNR) -exit flow/top/power.tcl > $(BAD_GRID)/power.log 2>&1; then \
+	  echo "the grid analysis passed a grid without stacks over u_slice1"; exit 1; fi
+	grep -E "PSM-0069|groups over" $(BAD_GRID)/power.log
 strip-route-top: $(TOP_LAYOUT)/3_groute.odb
 
 # Floorplan and scan targets of the placed levels

@@ -100,28 +100,13 @@ from = ["rst_n", "presetn"]
 modes = ["shift"]
 reason = "test_mode bypasses both reset synchronizers, so the tester drives the resets directly"
 
-# Test and reserved paths that carry no functional data
+# Scan paths into the slices
 [[crossing]]
 scheme = "static"
 from = ["scan_in"]
 to = ["u_slice*.scan_in"]
 modes = ["func"]
 reason = "scan_in reaches only the slices' scan inputs, which scan_en at 0 leaves unselected in functional operation; the shift mode times these paths"
-
-[[crossing]]
-scheme = "static"
-from = ["u_slice*.ssel_data[68]", "u_slice*.ssel_data[69]", "u_slice*.ssel_data[70]",
-  "u_slice*.ssel_data[71]", "u_slice*.ssel_data[72]", "u_slice*.ssel_data[73]",
-  "u_slice*.ssel_data[74]", "u_slice*.ssel_data[75]", "u_slice*.ssel_data[76]",
-  "u_slice*.ssel_data[77]", "u_slice*.ssel_data[78]", "u_slice*.ssel_data[79]",
-  "u_slice*.ssel_data[80]", "u_slice*.ssel_data[81]", "u_slice*.ssel_data[82]",
-  "u_slice*.ssel_data[83]", "u_slice*.ssel_data[84]", "u_slice*.ssel_data[85]",
-  "u_slice*.ssel_data[86]", "u_slice*.ssel_data[87]", "u_slice*.ssel_data[88]",
-  "u_slice*.ssel_data[89]", "u_slice*.ssel_data[90]", "u_slice*.ssel_data[91]",
-  "u_slice*.ssel_data[92]", "u_slice*.ssel_data[93]", "u_slice*.ssel_data[94]",
-  "u_slice*.ssel_data[95]"]
-to = ["ssel*_data"]
-reason = "bits 95:68 of the sample select beat are reserved and each slice drives them from tie cells (interface specification, sample select beat)"
 
 # Configuration crossing
 [[crossing]]
