@@ -42,43 +42,6 @@ if {[catch {
 # Sign-off's port-skew bar for ASAP7, 5% of the clk period (55.6 ps at 1,111 ps)
 set limit [expr {0.05 * [get_property [get_clocks clk] period]}]
 
-# Arrival of a rise at a clock pin, midway between early and late, in ps
-proc mean_arrival {pin} {
-  global corner
-  with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
-  if {[regexp {\(clk \^\) r\s+([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    return [expr {($early + $late) / 2.0}]
-  }
-  return ""
-}
-
-# Slice insertion from its view: the mean of the shortest and longest clock tree path of a
-# rise at the clk pin, interpolated at the pin's slew
-proc view_insertion {slew} {
-  global slice_views corner
-  set file [open $slice_views/lqp_slice_$corner.lib]
-  set text [read $file]
-  close $file
-  set total 0.0
-  foreach kind {min max} {
-    set pattern [string cat {timing_type : } $kind {_clock_tree_path;\s*cell_rise\((\w+)\) \{\s*values\("([^"]+)"\)}]
-    if {![regexp $pattern $text -> template values]} {
-      error "no ${kind}_clock_tree_path in lqp_slice_$corner.lib"
-    }
-    regexp [string cat {lu_table_template\(} $template {\) \{[^\}]*index_1\("([^"]+)"\)}] $text -> index
-    set slews [split $index ,]
-    set delays [split $values ,]
-    set at 0
-    while {$at < [llength $slews] - 2 && $slew > [lindex $slews [expr {$at + 1}]]} {
-      incr at
-    }
-    lassign [lrange $slews $at [expr {$at + 1}]] s0 s1
-    lassign [lrange $delays $at [expr {$at + 1}]] d0 d1
-    set total [expr {$total + $d0 + ($d1 - $d0) * ($slew - $s0) / ($s1 - $s0)}]
-  }
-  return [expr {$total / 2.0}]
-}
-
 # Registers reached from nets through logic, forward (fanout) or back (fanin). Macros and
 # clock gates end a walk without counting.
 proc walk_registers {nets side} {
@@ -118,9 +81,10 @@ proc walk_registers {nets side} {
 
 # Clock arrivals of the registers of a walk, those on other clocks left out
 proc port_registers {nets side} {
+  global corner
   set arrivals {}
   foreach name [walk_registers $nets $side] {
-    set arrival [mean_arrival $name/CLK]
+    set arrival [mean_arrival $name/CLK $corner]
     if {$arrival ne ""} {
       dict set arrivals $name $arrival
     }
@@ -162,7 +126,7 @@ proc run_check {name body} {
 # Without a driver the clk port has no slew, so the view is read at its first index.
 if {$level eq "slice"} {
   run_check insertion/$corner {
-    set insertion [view_insertion 0.0]
+    set insertion [view_insertion $corner 0.0]
     puts [format "%s: view insertion %.1f ps, mean of every register %.1f ps, limit %.1f ps" \
       $corner $insertion [mean_clock_arrival clk $corner] $limit]
     set ports {}
@@ -196,8 +160,8 @@ if {$level eq "top"} {
   foreach index {0 1 2 3} {
     set name u_slice$index
     run_check slice-clock/$name/$corner {
-      set arrival [mean_arrival $name/clk]
-      set view [view_insertion [get_property [get_pins $name/clk] slew_max]]
+      set arrival [mean_arrival $name/clk $corner]
+      set view [view_insertion $corner [get_property [get_pins $name/clk] slew_max]]
       set inside [expr {$arrival + $view}]
       set pins {}
       foreach iterm [[$block findInst $name] getITerms] {

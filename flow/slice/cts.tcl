@@ -8,9 +8,7 @@ set_thread_count 4
 
 read_db $results/2_place.odb
 read_sdc $::env(LQP_SDC)
-source $platform_dir/setRC.tcl
-set_dont_use $dont_use_cells
-set_routing_layers -signal $signal_layers -clock $clock_layers
+set_stage_rules $signal_layers $clock_layers
 set_wire_rc -clock -layer M5
 
 set block [ord::get_db_block]
@@ -48,70 +46,10 @@ set insertion_slow [mean_clock_arrival clk slow]
 set insertion_fast [mean_clock_arrival clk fast]
 puts [format "register insertion delay: slow %.1f ps, fast %.1f ps" $insertion_slow $insertion_fast]
 
-# Nets of the tree, from the clock's net down through the tree buffers
-set tree_nets {}
-set pending {}
-foreach {inst pins} $sram_clocks {
-  foreach entry $pins {
-    lappend pending [lindex $entry 1]
-  }
-}
-set pending [lsort -unique $pending]
-while {[llength $pending]} {
-  set name [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  if {[dict exists $tree_nets $name]} {
-    continue
-  }
-  set net [$block findNet $name]
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-  }
-  if {$driver eq ""} {
-    set driver [[lindex [$net getBTerms] 0] getName]
-  }
-  dict set tree_nets $name $driver
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [lsearch -exact $clock_buffers [[$inst getMaster] getName]] >= 0} {
-      foreach out [$inst getITerms] {
-        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-          lappend pending [[$out getNet] getName]
-        }
-      }
-    }
-  }
-}
-
-# Nets of the tree by arrival at the slow corner
+# Tree nets and their arrivals at the slow corner
 set net_arrivals {}
-dict for {name driver} $tree_nets {
+dict for {name driver} [clock_tree_nets clk] {
   dict set net_arrivals $name [clock_arrival $driver slow]
-}
-set units [$block getDbUnitsPerMicron]
-
-# Tree net with an arrival nearest the wanted one, near nets first at equal arrival
-proc nearest_tree_net {inst wanted} {
-  global block net_arrivals units
-  set box [$inst getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
-  set best ""
-  set best_cost 1e9
-  dict for {name arrival} $net_arrivals {
-    set wire_box [[$block findNet $name] getTermBBox]
-    set net_x [expr {([$wire_box xMin] + [$wire_box xMax]) / 2.0 / $units}]
-    set net_y [expr {([$wire_box yMin] + [$wire_box yMax]) / 2.0 / $units}]
-    set cost [expr {abs($arrival - $wanted) + 0.2 * (abs($net_x - $x) + abs($net_y - $y))}]
-    if {$cost < $best_cost} {
-      set best $name
-      set best_cost $cost
-    }
-  }
-  return $best
 }
 
 # SRAM clock buffers on the tree
@@ -121,39 +59,22 @@ set sram_buffers {}
 dict for {inst_name pins} $sram_clocks {
   set inst [$block findInst $inst_name]
   set wanted [expr {$insertion_slow - $sram_clock_lead - 60.0}]
-  set net [nearest_tree_net $inst $wanted]
+  set net [nearest_tree_net $inst $wanted $net_arrivals]
   set loads {}
   foreach entry $pins {
     [$inst findITerm [lindex $entry 0]] connect [$block findNet $net]
     lappend loads "$inst_name/[lindex $entry 0]"
   }
   insert_buffer -buffer_cell $sram_clock_buffer -load_pins $loads -buffer_name sram_clock_buffer -net_name sram_clock_net
-  set buffer_name ""
-  foreach iterm [[[$inst findITerm [lindex $pins 0 0]] getNet] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set buffer_name [[$iterm getInst] getName]
-    }
-  }
-  dict set sram_buffers $inst_name [list $buffer_name $net [lindex $loads 0]]
+  dict set sram_buffers $inst_name [list [clock_driver [lindex $loads 0]] $net [lindex $loads 0]]
 }
 
 foreach round {1 2 3} {
   estimate_parasitics -placement
   set insertion_slow [mean_clock_arrival clk slow]
   dict for {inst_name entry} $sram_buffers {
-    lassign $entry buffer_name net pin
-    set error [expr {[clock_arrival $pin slow] - ($insertion_slow - $sram_clock_lead)}]
-    if {abs($error) < 5.0} {
-      continue
-    }
-    set better [nearest_tree_net [$block findInst $inst_name] [expr {[dict get $net_arrivals $net] - $error}]]
-    if {$better eq $net} {
-      continue
-    }
-    set input [[$block findInst $buffer_name] findITerm A]
-    $input disconnect
-    $input connect [$block findNet $better]
-    dict set sram_buffers $inst_name [list $buffer_name $better $pin]
+    set error [expr {[clock_arrival [lindex $entry 2] slow] - ($insertion_slow - $sram_clock_lead)}]
+    dict set sram_buffers $inst_name [move_clock_buffer $inst_name $entry $error $net_arrivals]
   }
 }
 dict for {inst_name entry} $sram_buffers {
@@ -195,10 +116,7 @@ foreach corner {slow fast} {
   report_checks -path_delay max -scenes $corner -format end -group_path_count 1
   report_checks -path_delay min -scenes $corner -format end -group_path_count 1
 }
-report_worst_slack -max
-report_worst_slack -min
-report_tns -max
-report_tns -min
+report_slack_summary
 report_clock_skew
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $results/3_cts_paths.rpt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $results/3_cts_hold.rpt

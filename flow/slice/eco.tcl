@@ -8,22 +8,7 @@ set_thread_count 4
 
 read_db $results/4_route.odb
 set ::clock_tree_built 1
-source $platform_dir/setRC.tcl
-set_dont_use $dont_use_cells
-set_routing_layers -signal $signal_layers -clock $clock_layers
-
-# Pins and places of every net, to find the nets that the repair touches
-proc net_pins {block} {
-  set pins {}
-  foreach net [$block getNets] {
-    set places {}
-    foreach iterm [$net getITerms] {
-      lappend places [[$iterm getInst] getName]/[[$iterm getMTerm] getName] {*}[[$iterm getInst] getLocation]
-    }
-    dict set pins [$net getName] $places
-  }
-  return $pins
-}
+set_stage_rules $signal_layers $clock_layers
 
 # Flavour swaps along the worst paths, nearest the endpoint first. A swap keeps the cell's
 # layout, and one that gains nothing, or leaves the gate less than the guard on the other
@@ -85,16 +70,9 @@ proc speed_setup_paths {target guard} {
   return [swap_flavours max $target $guard {R L L SL}]
 }
 
-# Timing on the routed stage's extracted wires, with the port budgets taken again from them
-foreach corner {slow fast} {
-  read_spef -corner $corner $results/4_route.spef
-}
-read_sdc $::env(LQP_SDC)
-set_propagated_clock [all_clocks]
-report_worst_slack -max
-report_worst_slack -min
-report_tns -max
-report_tns -min
+# Timing on the routed stage's extracted wires
+read_extracted_wires $results/4_route.spef
+report_slack_summary
 
 # Repairs on the extracted wires
 # Repair only mends hold here, with no margin. With the margin of the tree stage it added
@@ -154,17 +132,7 @@ puts "gates moved to a faster flavour: [speed_setup_paths 3 $slack_guard]"
 detailed_placement
 global_route -end_incremental
 
-set touched 0
-dict for {name places} [net_pins $block] {
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $places} {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    incr touched
-  }
-}
-puts "nets touched by the repair: $touched"
+puts "nets touched by the repair: [unroute_touched_nets $block $pins_before]"
 
 # Route what the repair changed, then clear the router's markers
 detailed_route -output_drc $results/5_eco_drc.rpt -verbose 1
@@ -173,11 +141,7 @@ write_db $results/5_eco.odb
 # Timing of the result, after the write because extraction drops the router's patches
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $results/5_eco.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $results/5_eco.spef
-}
-read_sdc $::env(LQP_SDC)
-set_propagated_clock [all_clocks]
+read_extracted_wires $results/5_eco.spef
 
 # Last flavour swaps on the extracted wires
 # The routing of the ECO moves some ends by a few ps. Swaps need no wiring, so a last round
@@ -193,10 +157,7 @@ foreach {name master} $flavour_swaps {
   puts $swap_file [list $name $master]
 }
 close $swap_file
-report_worst_slack -max
-report_worst_slack -min
-report_tns -max
-report_tns -min
+report_slack_summary
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $results/5_eco_paths.rpt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $results/5_eco_hold.rpt
 report_design_area

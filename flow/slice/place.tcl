@@ -8,9 +8,7 @@ set_thread_count 4
 
 read_db $results/1_floorplan.odb
 read_sdc $::env(LQP_SDC)
-source $platform_dir/setRC.tcl
-set_dont_use $dont_use_cells
-set_routing_layers -signal $signal_layers -clock $clock_layers
+set_stage_rules $signal_layers $clock_layers
 
 # Clock wires are estimated on M5, where the tree will run
 set_wire_rc -clock -layer M5

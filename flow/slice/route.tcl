@@ -10,9 +10,7 @@ read_db $results/3_cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(LQP_SDC)
 set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
-set_dont_use $dont_use_cells
-set_routing_layers -signal $signal_layers -clock $clock_layers
+set_stage_rules $signal_layers $clock_layers
 set_wire_rc -clock -layer M5
 
 # Global route
@@ -39,10 +37,7 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $results/4_2_congestion.rpt
 estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
-report_tns -max
-report_tns -min
+report_slack_summary
 
 # Antennas
 # The kit's LEF carries no antenna rules, so the check is expected to find nothing.

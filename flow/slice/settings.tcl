@@ -87,16 +87,25 @@ proc corner_liberty_files {corner} {
   return $files
 }
 
-proc read_corner_views {corners} {
-  global platform_dir dont_use_cells
-  set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ*}
-
-  read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+# The kit's LEF files, technology first
+proc kit_lef_files {} {
+  global platform_dir
+  set files [list $platform_dir/lef/asap7_tech_1x_201209.lef]
   foreach vt {R L SL} {
-    read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    lappend files $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
   }
   foreach ram {fakeram7_64x256 fakeregfile_128x64 fakeram_256x64} {
-    read_lef $platform_dir/lef/$ram.lef
+    lappend files $platform_dir/lef/$ram.lef
+  }
+  return $files
+}
+
+proc read_corner_views {corners} {
+  global dont_use_cells
+  set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ*}
+
+  foreach file [kit_lef_files] {
+    read_lef $file
   }
 
   define_corners {*}$corners
@@ -107,6 +116,30 @@ proc read_corner_views {corners} {
   }
 }
 
+# Rules that the database does not keep: wire estimates, cells the flow may not add, routing layers
+proc set_stage_rules {signal clock} {
+  global platform_dir dont_use_cells
+  source $platform_dir/setRC.tcl
+  set_dont_use $dont_use_cells
+  set_routing_layers -signal $signal -clock $clock
+}
+
+# Extracted wires at both corners, with the port budgets taken again from them
+proc read_extracted_wires {spef} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+  read_sdc $::env(LQP_SDC)
+  set_propagated_clock [all_clocks]
+}
+
+proc report_slack_summary {} {
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns -max
+  report_tns -min
+}
+
 # Late arrival of a rise at a pin or port for one corner, in ps
 proc clock_arrival {name corner} {
   with_output_to_variable text {report_arrival -scene $corner -digits 3 $name}
@@ -114,4 +147,177 @@ proc clock_arrival {name corner} {
     return $late
   }
   error "no clk arrival at $name"
+}
+
+# Arrival of a rise at a pin for one corner, midway between early and late, in ps. A pin that
+# no clk rise reaches, such as a register on another clock, gets an empty string.
+proc mean_arrival {name corner} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 3 $name}
+  if {[regexp {\(clk \^\) r\s+([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    return [expr {($early + $late) / 2.0}]
+  }
+  return ""
+}
+
+# Slice insertion delay from its view at one corner: the mean of the shortest and longest clock
+# tree path of a rise at the clk pin, interpolated at the pin's slew
+proc view_insertion {corner slew} {
+  global slice_views
+  set file [open $slice_views/lqp_slice_$corner.lib]
+  set text [read $file]
+  close $file
+  set total 0.0
+  foreach kind {min max} {
+    set pattern [string cat {timing_type : } $kind {_clock_tree_path;\s*cell_rise\((\w+)\) \{\s*values\("([^"]+)"\)}]
+    if {![regexp $pattern $text -> template values]} {
+      error "no ${kind}_clock_tree_path in lqp_slice_$corner.lib"
+    }
+    regexp [string cat {lu_table_template\(} $template {\) \{[^\}]*index_1\("([^"]+)"\)}] $text -> index
+    set slews [split $index ,]
+    set delays [split $values ,]
+    set last [expr {[llength $slews] - 1}]
+    set at 0
+    while {$at < $last - 1 && $slew > [lindex $slews [expr {$at + 1}]]} {
+      incr at
+    }
+    lassign [lrange $slews $at [expr {$at + 1}]] s0 s1
+    lassign [lrange $delays $at [expr {$at + 1}]] d0 d1
+    set total [expr {$total + $d0 + ($d1 - $d0) * ($slew - $s0) / ($s1 - $s0)}]
+  }
+  return [expr {$total / 2.0}]
+}
+
+# Nets of a clock's tree with the pin that drives each, down through the tree buffers
+proc clock_tree_nets {port} {
+  global clock_buffers
+  set block [ord::get_db_block]
+  set found {}
+  set pending [list [[[$block findBTerm $port] getNet] getName]]
+  while {[llength $pending]} {
+    set pending [lassign $pending name]
+    if {[dict exists $found $name]} {
+      continue
+    }
+    set net [$block findNet $name]
+    set driver $port
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        set driver "[$inst getName]/[[$iterm getMTerm] getName]"
+      } elseif {[lsearch -exact $clock_buffers [[$inst getMaster] getName]] >= 0} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend pending [[$out getNet] getName]
+          }
+        }
+      }
+    }
+    dict set found $name $driver
+  }
+  return $found
+}
+
+# Instance that drives the net at a pin
+proc clock_driver {pin} {
+  set block [ord::get_db_block]
+  lassign [split $pin /] inst_name pin_name
+  set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return ""
+}
+
+# Tree net whose arrival is nearest the wanted one, the nearer net first at equal arrival
+proc nearest_tree_net {inst wanted arrivals} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
+  set best ""
+  set best_cost 1e9
+  dict for {name arrival} $arrivals {
+    set net_box [[$block findNet $name] getTermBBox]
+    set net_x [expr {([$net_box xMin] + [$net_box xMax]) / 2.0 / $units}]
+    set net_y [expr {([$net_box yMin] + [$net_box yMax]) / 2.0 / $units}]
+    set cost [expr {abs($arrival - $wanted) + 0.2 * (abs($net_x - $x) + abs($net_y - $y))}]
+    if {$cost < $best_cost} {
+      set best $name
+      set best_cost $cost
+    }
+  }
+  return $best
+}
+
+# Moves the input of a sink's own clock buffer to the tree net that takes out the error. The
+# entry starts with the buffer and the net it hangs on, and comes back with the net it is moved to.
+proc move_clock_buffer {name entry error arrivals} {
+  set block [ord::get_db_block]
+  lassign $entry buffer net
+  if {abs($error) < 5.0} {
+    return $entry
+  }
+  set better [nearest_tree_net [$block findInst $name] [expr {[dict get $arrivals $net] - $error}] $arrivals]
+  if {$better eq $net} {
+    return $entry
+  }
+  set input [[$block findInst $buffer] findITerm A]
+  $input disconnect
+  $input connect [$block findNet $better]
+  return [lreplace $entry 1 1 $better]
+}
+
+# Pins and places of every net, to find the nets that a repair touches
+proc net_pins {block} {
+  set pins {}
+  foreach net [$block getNets] {
+    set places {}
+    foreach iterm [$net getITerms] {
+      lappend places [[$iterm getInst] getName]/[[$iterm getMTerm] getName] {*}[[$iterm getInst] getLocation]
+    }
+    dict set pins [$net getName] $places
+  }
+  return $pins
+}
+
+# Removes the wires of the nets whose pins or places changed, for the router to redo them, and
+# returns how many nets that was
+proc unroute_touched_nets {block pins_before} {
+  set touched 0
+  dict for {name places} [net_pins $block] {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $places} {
+      set wire [[$block findNet $name] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      incr touched
+    }
+  }
+  return $touched
+}
+
+# GDS from the routed DEF, through a run-time technology file that names every LEF by its full path
+# The fakeram and fakeregfile macros come with no layout, so their cells are allowed to stay
+# empty. Sign-off takes them as black boxes by their LEF.
+proc write_final_gds {design results {extra_lefs {}} {extra_gds {}}} {
+  global platform_dir
+  set template [open $platform_dir/KLayout/asap7.lyt]
+  set technology [read $template]
+  close $template
+  set entries [join [lmap lef [concat [kit_lef_files] $extra_lefs] { string cat "<lef-files>$lef</lef-files>" }] ""]
+  regsub {<lef-files>.*?</lef-files>} $technology $entries technology
+  set lyt [open $results/$design.lyt w]
+  puts -nonewline $lyt $technology
+  close $lyt
+
+  set gds_files [lmap vt {R L SL} { string cat $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds }]
+  lappend gds_files {*}$extra_gds
+  set ::env(GDS_ALLOW_EMPTY) {fake.*}
+  exec klayout -zz -rd design_name=$design -rd in_def=$results/final.def -rd in_files=[join $gds_files " "] \
+    -rd seal_file= -rd layer_map= -rd tech_file=$results/$design.lyt -rd out_file=$results/final.gds \
+    -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
+  puts "wrote $results/final.gds"
 }

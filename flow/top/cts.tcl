@@ -5,61 +5,20 @@ set results $::env(LQP_RESULTS)
 set slice_views $::env(LQP_SLICE_VIEWS)
 source $flow_dir/slice/settings.tcl
 source $flow_dir/top/settings.tcl
-read_corner_views {slow fast}
-foreach corner {slow fast} {
-  read_liberty -corner $corner $slice_views/lqp_slice_$corner.lib
-}
+read_top_views {slow fast}
 set_thread_count 4
 
 read_db $results/2_place.odb
 read_sdc $::env(LQP_SDC)
-source $platform_dir/setRC.tcl
-set_dont_use $dont_use_cells
-set_routing_layers -signal $top_signal_layers -clock $top_clock_layers
+set_stage_rules $top_signal_layers $top_clock_layers
 set_wire_rc -clock -layer M5
 set_wire_rc -signal -layer M4
 
 set block [ord::get_db_block]
 
-# Arrival of a rise at a pin, midway between early and late, in ps
-proc mean_arrival {name corner} {
-  with_output_to_variable text {report_arrival -scene $corner -digits 3 $name}
-  if {[regexp {\(clk \^\) r\s+([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    return [expr {($early + $late) / 2.0}]
-  }
-  error "no clk arrival at $name"
-}
-
-# Slice insertion delay from its view: the mean of the shortest and longest clock tree path
-# of a rise at the clk pin, read from the tables at the pin's slew. With two corners loaded
-# the slew is the slow one, which puts the fast insertion a few ps high.
-proc view_insertion {corner slew} {
-  global slice_views
-  set file [open $slice_views/lqp_slice_$corner.lib]
-  set text [read $file]
-  close $file
-  set total 0.0
-  foreach kind {min max} {
-    set pattern [string cat {timing_type : } $kind {_clock_tree_path;\s*cell_rise\((\w+)\) \{\s*values\("([^"]+)"\)}]
-    if {![regexp $pattern $text -> template values]} {
-      error "no ${kind}_clock_tree_path in lqp_slice_$corner.lib"
-    }
-    regexp [string cat {lu_table_template\(} $template {\) \{[^\}]*index_1\("([^"]+)"\)}] $text -> index
-    set slews [split $index ,]
-    set delays [split $values ,]
-    set last [expr {[llength $slews] - 1}]
-    set at 0
-    while {$at < $last - 1 && $slew > [lindex $slews [expr {$at + 1}]]} {
-      incr at
-    }
-    lassign [lrange $slews $at [expr {$at + 1}]] s0 s1
-    lassign [lrange $delays $at [expr {$at + 1}]] d0 d1
-    set total [expr {$total + $d0 + ($d1 - $d0) * ($slew - $s0) / ($s1 - $s0)}]
-  }
-  return [expr {$total / 2.0}]
-}
-
 # How much later a slice's own registers are clocked than the top's, in ps
+# With two corners loaded the clk pin's slew is the slow one, which puts the view's insertion
+# at the fast corner a few ps high.
 proc slice_clock_error {name corner} {
   set slew [get_property [get_pins $name/clk] slew_max]
   set inside [expr {[mean_arrival $name/clk $corner] + [view_insertion $corner $slew]}]
@@ -85,88 +44,6 @@ proc report_slice_clocks {} {
       puts [format "rate SRAM lead %s at %s: %.1f ps" $name $corner [expr {$registers - [mean_arrival $name/clk $corner]}]]
     }
   }
-}
-
-# Instance and pin that drive the net at a pin
-proc clock_driver {pin} {
-  set block [ord::get_db_block]
-  lassign [split $pin /] inst_name pin_name
-  set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [[$iterm getInst] getName]
-    }
-  }
-  return ""
-}
-
-# Nets of a clock's tree with the pin that drives each, down through the tree buffers
-proc clock_tree_nets {port} {
-  global clock_buffers
-  set block [ord::get_db_block]
-  set found {}
-  set pending [list [[[$block findBTerm $port] getNet] getName]]
-  while {[llength $pending]} {
-    set pending [lassign $pending name]
-    if {[dict exists $found $name]} {
-      continue
-    }
-    set net [$block findNet $name]
-    set driver $port
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isOutputSignal]} {
-        set driver "[$inst getName]/[[$iterm getMTerm] getName]"
-      } elseif {[lsearch -exact $clock_buffers [[$inst getMaster] getName]] >= 0} {
-        foreach out [$inst getITerms] {
-          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-            lappend pending [[$out getNet] getName]
-          }
-        }
-      }
-    }
-    dict set found $name $driver
-  }
-  return $found
-}
-
-# Tree net whose arrival is nearest the wanted one, the nearer net first at equal arrival
-proc nearest_tree_net {inst wanted} {
-  global block net_arrivals
-  set units [$block getDbUnitsPerMicron]
-  set box [$inst getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
-  set best ""
-  set best_cost 1e9
-  dict for {name arrival} $net_arrivals {
-    set net_box [[$block findNet $name] getTermBBox]
-    set net_x [expr {([$net_box xMin] + [$net_box xMax]) / 2.0 / $units}]
-    set net_y [expr {([$net_box yMin] + [$net_box yMax]) / 2.0 / $units}]
-    set cost [expr {abs($arrival - $wanted) + 0.2 * (abs($net_x - $x) + abs($net_y - $y))}]
-    if {$cost < $best_cost} {
-      set best $name
-      set best_cost $cost
-    }
-  }
-  return $best
-}
-
-# Moves the input of a sink's own clock buffer to the tree net that takes out the error
-proc move_clock_buffer {name entry error} {
-  global block net_arrivals
-  lassign $entry buffer net
-  if {abs($error) < 5.0} {
-    return $entry
-  }
-  set better [nearest_tree_net [$block findInst $name] [expr {[dict get $net_arrivals $net] - $error}]]
-  if {$better eq $net} {
-    return $entry
-  }
-  set input [[$block findInst $buffer] findITerm A]
-  $input disconnect
-  $input connect [$block findNet $better]
-  return [list $buffer $better]
 }
 
 # Rate SRAM clock pins off their net
@@ -216,7 +93,7 @@ foreach index {0 1 2 3} {
   }
   set pin [[$block findInst $name] findITerm clk]
   set wanted [expr {[mean_arrival $name/clk slow] - $error - 40.0}]
-  set net [nearest_tree_net [$block findInst $name] $wanted]
+  set net [nearest_tree_net [$block findInst $name] $wanted $net_arrivals]
   $pin disconnect
   $pin connect [$block findNet $net]
   insert_buffer -buffer_cell $sram_clock_buffer -load_pins [list $name/clk] \
@@ -229,7 +106,7 @@ set register_arrival [mean_clock_arrival clk slow]
 set sram_buffers {}
 dict for {name net} $sram_clocks {
   set inst [$block findInst $name]
-  set net [nearest_tree_net $inst [expr {$register_arrival - $sram_clock_lead - 60.0}]]
+  set net [nearest_tree_net $inst [expr {$register_arrival - $sram_clock_lead - 60.0}] $net_arrivals]
   [$inst findITerm clk] connect [$block findNet $net]
   insert_buffer -buffer_cell $sram_clock_buffer -load_pins [list $name/clk] \
     -buffer_name sram_clock_buffer -net_name sram_clock_net
@@ -254,7 +131,7 @@ foreach round {1 2 3} {
   dict for {name entry} $sink_buffers {
     set error [sink_clock_error $name]
     dict set errors $name $error
-    dict set moved $name [move_clock_buffer $name $entry $error]
+    dict set moved $name [move_clock_buffer $name $entry $error $net_arrivals]
   }
   estimate_parasitics -placement
   dict for {name entry} $moved {
@@ -299,10 +176,7 @@ foreach corner {slow fast} {
   report_checks -path_delay max -scenes $corner -format end -group_path_count 1
   report_checks -path_delay min -scenes $corner -format end -group_path_count 1
 }
-report_worst_slack -max
-report_worst_slack -min
-report_tns -max
-report_tns -min
+report_slack_summary
 report_slice_clocks
 report_clock_skew
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $results/3_cts_paths.rpt

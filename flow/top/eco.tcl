@@ -5,44 +5,19 @@ set results $::env(LQP_RESULTS)
 set slice_views $::env(LQP_SLICE_VIEWS)
 source $flow_dir/slice/settings.tcl
 source $flow_dir/top/settings.tcl
-read_corner_views {slow fast}
-foreach corner {slow fast} {
-  read_liberty -corner $corner $slice_views/lqp_slice_$corner.lib
-}
+read_top_views {slow fast}
 set_thread_count 4
 
 read_db $results/4_route.odb
 set_mode func
 set ::clock_tree_built 1
-source $platform_dir/setRC.tcl
-set_dont_use $dont_use_cells
-set_routing_layers -signal $top_signal_layers -clock $top_clock_layers
+set_stage_rules $top_signal_layers $top_clock_layers
 set_global_routing_layer_adjustment M2-M6 0.25
 set_global_routing_layer_adjustment M7 0
 
-# Pins and places of every net, to find the nets that the repair touches
-proc net_pins {block} {
-  set pins {}
-  foreach net [$block getNets] {
-    set places {}
-    foreach iterm [$net getITerms] {
-      lappend places [[$iterm getInst] getName]/[[$iterm getMTerm] getName] {*}[[$iterm getInst] getLocation]
-    }
-    dict set pins [$net getName] $places
-  }
-  return $pins
-}
-
-# Timing on the extracted wires, with the port budgets taken again from them
-foreach corner {slow fast} {
-  read_spef -corner $corner $results/4_route.spef
-}
-read_sdc $::env(LQP_SDC)
-set_propagated_clock [all_clocks]
-report_worst_slack -max
-report_worst_slack -min
-report_tns -max
-report_tns -min
+# Timing on the extracted wires
+read_extracted_wires $results/4_route.spef
+report_slack_summary
 add_shift_mode {slow fast} $results/4_route.spef
 report_shift_slack
 
@@ -68,17 +43,7 @@ repair_timing -hold -hold_margin 0
 detailed_placement
 global_route -end_incremental
 
-set touched 0
-dict for {name places} [net_pins $block] {
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $places} {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    incr touched
-  }
-}
-puts "nets touched by the repair: $touched"
+puts "nets touched by the repair: [unroute_touched_nets $block $pins_before]"
 
 # Route what the repair changed
 detailed_route -output_drc $results/5_eco_drc.rpt -verbose 1
@@ -94,10 +59,7 @@ foreach corner {slow fast} {
 }
 read_sdc $::env(LQP_SDC)
 set_propagated_clock [all_clocks]
-report_worst_slack -max
-report_worst_slack -min
-report_tns -max
-report_tns -min
+report_slack_summary
 report_shift_slack
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $results/5_eco_paths.rpt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $results/5_eco_hold.rpt
@@ -114,10 +76,9 @@ foreach corner {slow fast} {
       continue
     }
     set pin [$inst getName]/clk
-    with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
-    regexp {\(clk \^\) r\s+([-0-9.]+):([-0-9.]+)} $text -> early late
+    set arrival [mean_arrival $pin $corner]
     puts [format "clk arrival at %s at %s: %.1f ps, %.1f ps ahead of the registers" $pin $corner \
-      [expr {($early + $late) / 2.0}] [expr {$registers - ($early + $late) / 2.0}]]
+      $arrival [expr {$registers - $arrival}]]
   }
 }
 report_clock_skew

@@ -9,8 +9,7 @@ source $flow_dir/top/settings.tcl
 source $flow_dir/pins.tcl
 set_thread_count 4
 
-read_lef $::env(LQP_SLICE_VIEWS)/lqp_slice.lef
-read_liberty $::env(LQP_SLICE_VIEWS)/lqp_slice_slow.lib
+read_slice_abstract
 read_verilog $::env(LQP_NETLIST)
 link_design $top_design
 read_sdc $::env(LQP_SDC)

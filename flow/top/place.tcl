@@ -7,13 +7,10 @@ source $flow_dir/slice/settings.tcl
 source $flow_dir/top/settings.tcl
 set_thread_count 4
 
-read_lef $::env(LQP_SLICE_VIEWS)/lqp_slice.lef
-read_liberty $::env(LQP_SLICE_VIEWS)/lqp_slice_slow.lib
+read_slice_abstract
 read_db $results/1_floorplan.odb
 read_sdc $::env(LQP_SDC)
-source $platform_dir/setRC.tcl
-set_dont_use $dont_use_cells
-set_routing_layers -signal $top_signal_layers -clock $top_clock_layers
+set_stage_rules $top_signal_layers $top_clock_layers
 set_wire_rc -clock -layer M5
 
 # The slice buses run hundreds of microns on M4 and M6. The platform's signal estimate,

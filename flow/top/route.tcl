@@ -5,19 +5,14 @@ set results $::env(LQP_RESULTS)
 set slice_views $::env(LQP_SLICE_VIEWS)
 source $flow_dir/slice/settings.tcl
 source $flow_dir/top/settings.tcl
-read_corner_views {slow fast}
-foreach corner {slow fast} {
-  read_liberty -corner $corner $slice_views/lqp_slice_$corner.lib
-}
+read_top_views {slow fast}
 set_thread_count 4
 
 read_db $results/3_cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(LQP_SDC)
 set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
-set_dont_use $dont_use_cells
-set_routing_layers -signal $top_signal_layers -clock $top_clock_layers
+set_stage_rules $top_signal_layers $top_clock_layers
 set_wire_rc -clock -layer M5
 set_wire_rc -signal -layer M4
 
@@ -62,10 +57,7 @@ write_db $results/4_1_groute.odb
 estimate_parasitics -global_routing
 read_sdc $::env(LQP_SDC)
 set_propagated_clock [all_clocks]
-report_worst_slack -max
-report_worst_slack -min
-report_tns -max
-report_tns -min
+report_slack_summary
 
 # Repair on the global routes
 # Timing alone is repaired here. repair_design on these routes buffered 12,946 nets that run
@@ -79,10 +71,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $results/4_2_congestion.rpt
 stop_on_overflow $results/4_2_congestion.rpt
 estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
-report_tns -max
-report_tns -min
+report_slack_summary
 
 # Antennas
 if {[check_antennas -report_file $results/4_antenna.rpt] > 0} {
@@ -99,13 +88,6 @@ write_db $results/4_route.odb
 # drops the router's patches from the database
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $results/4_route.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $results/4_route.spef
-}
-read_sdc $::env(LQP_SDC)
-set_propagated_clock [all_clocks]
-report_worst_slack -max
-report_worst_slack -min
-report_tns -max
-report_tns -min
+read_extracted_wires $results/4_route.spef
+report_slack_summary
 report_design_area

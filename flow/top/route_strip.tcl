@@ -7,8 +7,7 @@ source $flow_dir/slice/settings.tcl
 source $flow_dir/top/settings.tcl
 set_thread_count 4
 
-read_lef $::env(LQP_SLICE_VIEWS)/lqp_slice.lef
-read_liberty $::env(LQP_SLICE_VIEWS)/lqp_slice_slow.lib
+read_slice_abstract
 read_db $results/2_place.odb
 read_sdc $::env(LQP_SDC)
 source $platform_dir/setRC.tcl

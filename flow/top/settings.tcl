@@ -72,6 +72,22 @@ set input_stage_height 10.8
 set fq_stage_cells {u_distributor.g_slice\\\[%d\\\].stage_*}
 set fq_band_height 5.4
 
+# Slice views
+# Before the tree the slice is timed by its view at SS alone. The later stages read a view for
+# each corner from slice_views, which each of them sets.
+proc read_slice_abstract {} {
+  read_lef $::env(LQP_SLICE_VIEWS)/lqp_slice.lef
+  read_liberty $::env(LQP_SLICE_VIEWS)/lqp_slice_slow.lib
+}
+
+proc read_top_views {corners} {
+  global slice_views
+  read_corner_views $corners
+  foreach corner $corners {
+    read_liberty -corner $corner $slice_views/lqp_slice_$corner.lib
+  }
+}
+
 # Shift mode beside the functional one
 # In test mode rst_n passes the reset synchronizers' bypass, so its bound of 1 ns reaches
 # through the reset tree, and through each slice's rst_n pin to the ready that it gates.
