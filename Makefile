@@ -31,6 +31,8 @@ place-slice place-top check-floorplan check-floorplan-slice:
 endif
 # Own checks of the routed levels: flat timing, targets, scan shift and four-state reset
 include flow/checks/checks.mk flow/checks/targets.mk tests/scan_shift.mk tests/reset_x.mk
+# Hand-off views of a revision
+include flow/handoff.mk
 SLICE_LAYOUT ?= $(BUILD)/layout/lqp_slice
 TOP_LAYOUT ?= $(BUILD)/layout/lqp_top
 SLICE_PLACED_NETLIST ?= $(SLICE_LAYOUT)/2_place.v
