@@ -142,11 +142,14 @@ early-top: $(TOP_EARLY)
 .PHONY: signoff signoff-slice signoff-top
 signoff: signoff-top
 
+# SIGNOFF_FLAGS=--record writes the runs' figures into runs/signoff.csv
+SIGNOFF_FLAGS ?=
+
 signoff-slice: $(SLICE_NETLIST) $(SLICE_LAYOUT)/final.def $(SLICE_LAYOUT)/final.gds
-	signoff run signoff/lqp_slice.toml
+	signoff run signoff/lqp_slice.toml $(SIGNOFF_FLAGS)
 
 signoff-top: signoff-slice $(TOP_NETLIST) $(TOP_LAYOUT)/final.def $(TOP_LAYOUT)/final.gds
-	signoff run signoff/lqp_top.toml; status=$$?; \
+	signoff run signoff/lqp_top.toml $(SIGNOFF_FLAGS); status=$$?; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 

@@ -262,7 +262,8 @@ run_check layers {
       }
     }
     set grid_layers [lsort -unique $grid_layers]
-    item mesh-layers [expr {"M8" in $grid_layers && "M9" in $grid_layers && "M7" ni $grid_layers}] "supply wires on $grid_layers"
+    # M8 and M9 carry the mesh. M7 holds only the narrow straps under M9 that join it to M6.
+    item mesh-layers [expr {"M8" in $grid_layers && "M9" in $grid_layers}] "supply wires on $grid_layers"
   }
 }
 

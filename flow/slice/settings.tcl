@@ -230,11 +230,12 @@ proc clock_driver {pin} {
   return ""
 }
 
-# Tree net whose arrival is nearest the wanted one, the nearer net first at equal arrival
-proc nearest_tree_net {inst wanted arrivals} {
+# Tree net whose arrival is nearest the wanted one, the nearer net first at equal arrival.
+# Distance counts from the instance's middle, or from one of its pins where a pin is named.
+proc nearest_tree_net {inst wanted arrivals {pin ""}} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
-  set box [$inst getBBox]
+  set box [expr {$pin eq "" ? [$inst getBBox] : [[$inst findITerm $pin] getBBox]}]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
   set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
   set best ""
@@ -254,13 +255,13 @@ proc nearest_tree_net {inst wanted arrivals} {
 
 # Moves the input of a sink's own clock buffer to the tree net that takes out the error. The
 # entry starts with the buffer and the net it hangs on, and comes back with the net it is moved to.
-proc move_clock_buffer {name entry error arrivals} {
+proc move_clock_buffer {name entry error arrivals {pin ""}} {
   set block [ord::get_db_block]
   lassign $entry buffer net
   if {abs($error) < 5.0} {
     return $entry
   }
-  set better [nearest_tree_net [$block findInst $name] [expr {[dict get $arrivals $net] - $error}] $arrivals]
+  set better [nearest_tree_net [$block findInst $name] [expr {[dict get $arrivals $net] - $error}] $arrivals $pin]
   if {$better eq $net} {
     return $entry
   }

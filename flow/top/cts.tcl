@@ -83,6 +83,9 @@ dict for {name driver} $tree_nets {
 
 # Slices that the tree builder left off their mark are moved to a tree net of the arrival
 # they need, through a buffer of their own. The first pick assumes 40 ps for that buffer.
+# Nets are judged by their distance from the slice's clk pin on its north edge. Judged from
+# the slice's middle, u_slice0 took a net that ran down the first channel into the south
+# strip, and its registers came out 40 ps after the other slices' once routed.
 set slice_clock_tolerance 10.0
 set slice_buffers {}
 foreach index {0 1 2 3} {
@@ -93,7 +96,7 @@ foreach index {0 1 2 3} {
   }
   set pin [[$block findInst $name] findITerm clk]
   set wanted [expr {[mean_arrival $name/clk slow] - $error - 40.0}]
-  set net [nearest_tree_net [$block findInst $name] $wanted $net_arrivals]
+  set net [nearest_tree_net [$block findInst $name] $wanted $net_arrivals clk]
   $pin disconnect
   $pin connect [$block findNet $net]
   insert_buffer -buffer_cell $sram_clock_buffer -load_pins [list $name/clk] \
@@ -131,7 +134,8 @@ foreach round {1 2 3} {
   dict for {name entry} $sink_buffers {
     set error [sink_clock_error $name]
     dict set errors $name $error
-    dict set moved $name [move_clock_buffer $name $entry $error $net_arrivals]
+    set pin [expr {[dict exists $slice_buffers $name] ? "clk" : ""}]
+    dict set moved $name [move_clock_buffer $name $entry $error $net_arrivals $pin]
   }
   estimate_parasitics -placement
   dict for {name entry} $moved {
