@@ -59,6 +59,18 @@ sign-off, so it left the hold buffer alone. Without the guard the buffer moves
 to LVT and slice-12 passes every check (27 passed, 6 not applicable), with
 cell area 5,038 um2 and 86.7 mW. Its figures are in ``signoff.csv``.
 
+What the final revision needs from these margins: the worst setup path of
+slice-12 is a port path, ``ssel_ready`` into the expander's output register
+(+3.4 ps at SS), and the worst hold is at the input registers behind
+``fq_data`` (+0.8 ps at FF). The merge touches neither. The read-modify-write
+path of F2 that it extends, from the entry register through the forwarding
+into the F3 data register, had +240.9 ps at SS on slice-12's final database
+and extracted wires (``report_checks`` to ``u_pq_buffer.f3*/D``), so the
+compare and merge can take up to about 200 ps there with margin left. The
+port paths are what the final revision must close again, because its 8% more
+logic at about 54% moves cells around them: the ECO's last round without a
+hold guard, which closed slice-12, is the same stage it will need.
+
 The top
 -------
 
