@@ -40,10 +40,38 @@ if {$limit_violations > 0} {
 }
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 0
+
+# scan_en and test_mode are constant in both modes, so the repairs see no slew on their trees,
+# but sign-off judges it there too (u_slice1/scan_en read 289 ps against 277 ps). With the case
+# analysis lifted, the buffer that drives a pin over its limit is made a size larger.
+unset_case_analysis [get_ports {scan_en test_mode}]
+with_output_to_variable slews {report_check_types -max_slew -violators -verbose}
+set resized_nets {}
+foreach {match name} [regexp -all -inline {Pin (\S+) [\^v]} $slews] {
+  lassign [split $name /] inst_name pin_name
+  set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+  foreach iterm [$net getITerms] {
+    set driver [$iterm getInst]
+    if {![$iterm isOutputSignal] || ![regexp {^BUFx\d+f?_ASAP7_75t_(\w+)$} [[$driver getMaster] getName] -> flavour]} {
+      continue
+    }
+    $driver swapMaster [[ord::get_db] findMaster BUFx6f_ASAP7_75t_$flavour]
+    lappend resized_nets $net [[$driver findITerm A] getNet]
+    puts "test control buffer [$driver getName] made BUFx6f for $name"
+  }
+}
+read_sdc $::env(LQP_SDC)
+set_propagated_clock [all_clocks]
+
 detailed_placement
 global_route -end_incremental
 
 puts "nets touched by the repair: [unroute_touched_nets $block $pins_before]"
+foreach net [lsort -unique $resized_nets] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 
 # Route what the repair changed
 detailed_route -output_drc $results/5_eco_drc.rpt -verbose 1
