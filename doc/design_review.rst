@@ -83,27 +83,29 @@ First review
      - blocking
      - Pad feeds, M8 and M9 straps at twice the density over the slice row,
        and the split of 0.5% slice and 2.5% top.
-     - power-grid analysis of the floorplanned top (``make power-top``):
-       with a stack at every M6 crossing, M8 over the slices and M9 pairs
-       centred on each slice, the die drops 1.40% (VDD) and 1.68% (VSS) with
-       the final revision's power; the slice drops 0.35% and 0.34% at
-       sign-off (slice-12); sign-off at the top reads 5.11% because it feeds
-       each slice's current into the middle of its pin shapes, open as a
-       tool row (top-13)
+     - power-grid analysis of the floorplanned top (``make power-top``)
+       with M7 straps under the M9 pairs, M8 over the slices and M9 pairs
+       centred on each slice: 1.54% (VDD) and 1.53% (VSS) with the final
+       revision's power, and it fails on a grid without stacks over one
+       slice (``make power-top-bad``); the slice drops 0.35% and 0.34% at
+       sign-off; sign-off at the top reads 5.72% because it feeds each
+       slice's current into the middle of its pin shapes (1.00% with the
+       pins in pieces), open as a tool row (top-15)
    * - R10
      - Chains sized at flops/280 overflow 300 flops in the final revision.
      - serious
      - Chains = flops/250, rounded up.
-     - chain check on the placed slice: 29 chains, longest 244 flops; the
-       final revision not built yet
+     - chain check on the routed slice: 29 chains, longest 247 flops; the
+       final revision's RTL synthesizes to 7,150 flops, which fit 29 chains
+       of at most 247; its layout is not built yet
    * - R11
      - The port budgets across the slice boundary leave no room for OCV.
      - minor
      - The budget table per direction in the design plan.
      - flat timing at SS on ``u_slice3``'s ``ssel`` and ``u_slice0``'s
-       ``disp`` pairs (top-13): ``ssel3_ready`` in +70.4 ps, ``ssel3_data``
-       out +64.8 ps, ``disp0_credit`` in +166.7 ps, ``disp0_data`` out
-       +108.5 ps; covered
+       ``disp`` pairs (top-17): ``ssel3_ready`` in +157.6 ps, ``ssel3_data``
+       out +115.1 ps, ``disp0_credit`` in +235.4 ps, ``disp0_data`` out
+       +129.9 ps; covered
    * - R12
      - Hold buffers on 1,632 SRAM inputs per slice are missing from the size
        and sit in the routing hot spot.

@@ -248,6 +248,33 @@ Synthesis runs are in ``synthesis.rst``.
      - 7 edges one track over
      - 23 (M5 spacing, sign-off)
      - 131,600
+   * - `top-14 <top_closure.rst>`_
+     - slice-12 views, top-13's tree, commit 3a21ccb
+     - routed, ECO, GDS, sign-off of slack and clocks
+     - +80.1
+     - 0.000
+     - +3.8
+     - 1 edge one track over
+     - 23 (M5 spacing)
+     - 131,600
+   * - `top-15 <top_closure.rst>`_
+     - slice-12 views, commit 8300ac8
+     - routed, ECO, GDS, whole sign-off
+     - +60.7
+     - 0.000
+     - +6.6
+     - 1 edge one track over
+     - 0
+     - 131,600
+   * - `top-17 <top_closure.rst>`_
+     - clean ``make signoff``, commit 593fbcb
+     - both levels to GDS, whole sign-off, own checks
+     - +24.9
+     - 0.000
+     - +6.8
+     - 1 edge one track over
+     - 0
+     - 131,600
    * - `top-power <top_power.rst>`_
      - committed RTL
      - floorplan

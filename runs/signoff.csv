@@ -17,3 +17,21 @@ lqp_slice,setup_slack_ns,0.00344
 lqp_slice,synth_cells,23921
 lqp_slice,timed_endpoints,30866
 lqp_slice,wire_length_um,238808
+lqp_top,bench_cycles,2967
+lqp_top,bench_quads_per_cycle_2x1,0.995
+lqp_top,bench_quads_per_cycle_2x2,0.995
+lqp_top,bench_quads_per_kcycle,1000
+lqp_top,bench_warps_per_8_cycles,1
+lqp_top,cell_area_um2,5186.3
+lqp_top,core_area_um2,129640
+lqp_top,die_area_um2,131595
+lqp_top,excepted_endpoints,2120
+lqp_top,exceptions,13
+lqp_top,hold_slack_ns,0.00678
+lqp_top,max_delays_ns,1
+lqp_top,period_ns,1.111
+lqp_top,power_mw,394.489
+lqp_top,setup_slack_ns,0.024944
+lqp_top,synth_cells,18622
+lqp_top,timed_endpoints,24406
+lqp_top,wire_length_um,654634

@@ -180,3 +180,34 @@ that ran down the first channel into the south strip, which the pick took as
 near because it measured from the slice's middle. Measured from the slice's
 clk pin, the pick takes the leaf above the slice, and top-16 (the same run
 from the tree on) has every slice within 37.2 ps at both corners.
+
+Top-17: the clean run
+---------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran from a clean checkout of commit
+593fbcb into an empty build folder in 44 minutes: both levels from
+synthesis to GDS, both sign-offs and the own checks. The slice came out as
+slice-12 did, to the figure, and the top as top-16.
+
+.. code-block:: text
+
+   SIGNOFF OPEN lqp_slice (not signed off): 27 passed; open: goals
+   fail slew/func/SS: 1 pins over; worst u_slice1/scan_en 0.2891 ns (at most 0.2773)
+   fail drop/VDD: 5.7186 % (at most 2.5), 40 mV at u_slice0 (95.16, 75.417)
+   fail all: 83.333 % (at least 85), 25 of 30 caught
+   SIGNOFF FAIL lqp_top (not signed off): 24 passed; failed: electrical; open: mutants, ir, levels, goals
+
+``scan_en`` and ``test_mode`` are held constant in both modes, so no repair
+sees the slew on their trees, and the ECO's own count of limit violations read
+0. A net of the scan enable tree runs from the distributor's registers above
+``u_slice0`` to ``u_slice1``'s pin behind one BUFx2. The ECO now lifts the
+case analysis after its repairs and sizes up each buffer that drives a pin
+over its limit. Run on top-16's routed database, it made that buffer a
+BUFx6f, and sign-off's electrical, slack and routing checks then passed
+(setup +24.9 ps, hold +6.8 ps); the whole sign-off was not repeated.
+
+The own checks of top-17 passed but for the IR split, which reads sign-off's
+drop at the top (5.72% and 5.62%, the tool row above): flat timing met at
+SS and FF in both modes, all 29 slice and 138 top chains shifted, no control
+output was unknown after reset, and every target check of utilization,
+channels, pins, chains, SLVT share and clock insertion passed.
