@@ -218,7 +218,7 @@ Synthesis runs are in ``synthesis.rst``.
      - met
      - 0
      - -10.3
-     - 1 edge one track over
+     - 1 edge over its adjusted capacity, by 0 tracks
      - not measured
      - 131,600
    * - `top-11 <outline_and_top.rst>`_
@@ -254,7 +254,7 @@ Synthesis runs are in ``synthesis.rst``.
      - +80.1
      - 0.000
      - +3.8
-     - 1 edge one track over
+     - 1 edge over its adjusted capacity, by 0 tracks
      - 23 (M5 spacing)
      - 131,600
    * - `top-15 <top_closure.rst>`_
@@ -263,7 +263,7 @@ Synthesis runs are in ``synthesis.rst``.
      - +60.7
      - 0.000
      - +6.6
-     - 1 edge one track over
+     - 1 edge over its adjusted capacity, by 0 tracks
      - 0
      - 131,600
    * - `top-17 <top_closure.rst>`_
@@ -272,7 +272,7 @@ Synthesis runs are in ``synthesis.rst``.
      - +24.9
      - 0.000
      - +6.8
-     - 1 edge one track over
+     - 1 edge over its adjusted capacity, by 0 tracks
      - 0
      - 131,600
    * - `top-power <top_power.rst>`_
