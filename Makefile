@@ -33,6 +33,8 @@ endif
 include flow/checks/checks.mk flow/checks/targets.mk tests/scan_shift.mk tests/reset_x.mk
 # Hand-off views of a revision
 include flow/handoff.mk
+# The final revision, built from the base revision's databases and the patches in eco/final
+include flow/final.mk
 SLICE_LAYOUT ?= $(BUILD)/layout/lqp_slice
 TOP_LAYOUT ?= $(BUILD)/layout/lqp_top
 SLICE_PLACED_NETLIST ?= $(SLICE_LAYOUT)/2_place.v
