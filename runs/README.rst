@@ -275,6 +275,15 @@ Synthesis runs are in ``synthesis.rst``.
      - 1 edge over its adjusted capacity, by 0 tracks
      - 0
      - 131,600
+   * - `final-1 <final_revision.rst>`_
+     - final revision's slice, 24,306 cells, commit 12a1d79
+     - routed, ECO, GDS, views; sign-off of placement, frozen and slack
+     - +2.4
+     - 0.000
+     - +1.9
+     - not recorded
+     - 0
+     - 18,142 (49.3%)
    * - `top-power <top_power.rst>`_
      - committed RTL
      - floorplan
