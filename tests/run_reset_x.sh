@@ -85,6 +85,7 @@ write_netlist_cells() {
     echo $netlists | tr ' ' '\n'
   fi
   echo tb/reset_x/lqp_reset_x_monitor.sv
+  echo tb/reset_x/lqp_reset_x_drive.sv
   echo tb/reset_x/${top}.sv
 } > "$list"
 

@@ -466,7 +466,8 @@ def simulate(level, chains, modules, netlists, out, args):
 
     bench = os.path.join(ROOT, "tb", "scan_shift")
     files = [os.path.join(ROOT, "rtl", "lqp_pkg.sv"), cell_file] + models + netlists
-    files += [os.path.join(bench, "scan_shift_check.sv"), os.path.join(bench, f"scan_shift_{level}_tb.sv")]
+    files += [f"+incdir+{bench}", os.path.join(bench, "scan_shift_check.sv"),
+              os.path.join(bench, f"scan_shift_{level}_tb.sv")]
     file_list = os.path.join(out, "files.f")
     with open(file_list, "w") as target:
         target.write("\n".join(files) + "\n")

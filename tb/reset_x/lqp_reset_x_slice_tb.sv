@@ -6,18 +6,9 @@ module lqp_reset_x_slice_tb;
 
   import lqp_pkg::*;
 
-  localparam realtime CLK_PERIOD = 1.111;
-
-  // Minimum reset length from the interface specification, section Resets
-  localparam int RESET_CYCLES = 4;
-  localparam int AFTER_CYCLES = 64;
-  localparam realtime RESET_START = 0.1;
-
   // Clock and reset
-  logic clk = 1'b0;
+  logic clk;
   logic rst_n;
-
-  always #(CLK_PERIOD / 2) clk = ~clk;
 
   // Idle inputs
   logic                    fq_valid = 1'b0;
@@ -46,33 +37,7 @@ module lqp_reset_x_slice_tb;
   logic [95:0]             ssel_data;
   logic [SLICE_CHAINS-1:0] scan_out;
 
-  lqp_slice u_slice (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .fq_valid     (fq_valid),
-    .fq_ready     (fq_ready),
-    .fq_data      (fq_data),
-    .cfg_credits  (cfg_credits),
-    .cfg_timeout  (cfg_timeout),
-    .cfg_merge_en (cfg_merge_en),
-    .cfg_flush    (cfg_flush),
-    .stat_sel     (stat_sel),
-    .stat_value   (stat_value),
-    .draw_busy    (draw_busy),
-    .disp_valid   (disp_valid),
-    .disp_data    (disp_data),
-    .disp_credit  (disp_credit),
-    .wret_valid   (wret_valid),
-    .wret_ready   (wret_ready),
-    .wret_data    (wret_data),
-    .ssel_valid   (ssel_valid),
-    .ssel_ready   (ssel_ready),
-    .ssel_data    (ssel_data),
-    .scan_en      (scan_en),
-    .test_mode    (test_mode),
-    .scan_in      (scan_in),
-    .scan_out     (scan_out)
-  );
+  lqp_slice u_slice (.*);
 
   // Control outputs
   // The data buses and scan_out carry no control and are not checked.
@@ -87,37 +52,26 @@ module lqp_reset_x_slice_tb;
   assign values[4] = 32'(draw_busy);
   assign values[5] = stat_value;
 
-  logic in_reset = 1'b1;
-  logic checking = 1'b0;
-
-  lqp_reset_x_monitor #(
-    .OUTPUTS (OUTPUTS)
-  ) u_monitor (
-    .clk      (clk),
-    .in_reset (in_reset),
-    .checking (checking),
-    .values   (values)
+  // Minimum reset length from the interface specification, section Resets
+  lqp_reset_x_drive #(
+    .OUTPUTS      (OUTPUTS),
+    .RESET_CYCLES (4),
+    .AFTER_CYCLES (64)
+  ) u_drive (
+    .clk    (clk),
+    .values (values)
   );
 
   // Sequence
-  int reset_cycles;
-  int after_cycles;
   int failures;
 
   initial begin
-    if (!$value$plusargs("reset_cycles=%d", reset_cycles)) begin
-      reset_cycles = RESET_CYCLES;
-    end
-    if (!$value$plusargs("after_cycles=%d", after_cycles)) begin
-      after_cycles = AFTER_CYCLES;
-    end
-
-    u_monitor.describe(0, "fq_ready", 1'b1);
-    u_monitor.describe(1, "disp_valid", 1'b1);
-    u_monitor.describe(2, "wret_ready", 1'b1);
-    u_monitor.describe(3, "ssel_valid", 1'b1);
-    u_monitor.describe(4, "draw_busy", 1'b0);
-    u_monitor.describe(5, "stat_value", 1'b0);
+    u_drive.describe(0, "fq_ready", 1'b1);
+    u_drive.describe(1, "disp_valid", 1'b1);
+    u_drive.describe(2, "wret_ready", 1'b1);
+    u_drive.describe(3, "ssel_valid", 1'b1);
+    u_drive.describe(4, "draw_busy", 1'b0);
+    u_drive.describe(5, "stat_value", 1'b0);
 
     // A sender may leave the data of an idle input at any value
     if ($test$plusargs("idle_data_x")) begin
@@ -127,32 +81,16 @@ module lqp_reset_x_slice_tb;
     end
 
     // Reset from an unknown level, as at power-up
-    #(RESET_START);
+    u_drive.start_reset();
     rst_n = 1'b0;
-    checking = 1'b1;
-
-    if (reset_cycles > 0) begin
-      repeat (reset_cycles) @(posedge clk);
-      @(negedge clk);
-    end else begin
-      #(CLK_PERIOD / 4);
-    end
+    u_drive.hold_reset();
     rst_n = 1'b1;
-    in_reset = 1'b0;
+    u_drive.end_reset();
 
-    repeat (after_cycles) @(posedge clk);
-    @(negedge clk);
-    checking = 1'b0;
-
-    failures = u_monitor.report();
+    u_drive.check_after(failures);
     $display("reset-x lqp_slice: %0d outputs, %0d failed, reset %0d clk cycles, %0d cycles after release",
-             OUTPUTS, failures, reset_cycles, after_cycles);
-    if (failures != 0) begin
-      $error("RESET X FAIL");
-    end else begin
-      $display("RESET X PASS");
-    end
-    $finish;
+             OUTPUTS, failures, u_drive.reset_cycles, u_drive.after_cycles);
+    u_drive.finish(failures);
   end
 
 endmodule

@@ -6,23 +6,14 @@ module lqp_reset_x_top_tb;
 
   import lqp_pkg::*;
 
-  localparam realtime CLK_PERIOD = 1.111;
   localparam realtime PCLK_PERIOD = 10.0;
 
-  // Minimum reset lengths from the interface specification, section Resets.
-  // Both resets are held for the longer of the two.
-  localparam int RESET_CYCLES = 4;
-  localparam int PRESET_CYCLES = 4;
-  localparam int AFTER_CYCLES = 400;
-  localparam realtime RESET_START = 0.1;
-
   // Clocks and resets
-  logic clk = 1'b0;
+  logic clk;
   logic pclk = 1'b0;
   logic rst_n;
   logic presetn;
 
-  always #(CLK_PERIOD / 2) clk = ~clk;
   always #(PCLK_PERIOD / 2) pclk = ~pclk;
 
   // Idle inputs
@@ -57,16 +48,7 @@ module lqp_reset_x_top_tb;
   logic [TOP_CHAINS-1:0] scan_out;
 
   lqp_top u_top (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .pclk         (pclk),
-    .presetn      (presetn),
-    .rast_valid   (rast_valid),
-    .rast_ready   (rast_ready),
-    .rast_data    (rast_data),
-    .rtex_valid   (rtex_valid),
-    .rtex_ready   (rtex_ready),
-    .rtex_data    (rtex_data),
+    .*,
     .disp0_valid  (disp_valid[0]),
     .disp0_data   (disp_data[0]),
     .disp0_credit (disp_credit[0]),
@@ -102,19 +84,7 @@ module lqp_reset_x_top_tb;
     .wret3_data   (wret_data[3]),
     .ssel3_valid  (ssel_valid[3]),
     .ssel3_ready  (ssel_ready[3]),
-    .ssel3_data   (ssel_data[3]),
-    .apb_paddr    (apb_paddr),
-    .apb_psel     (apb_psel),
-    .apb_penable  (apb_penable),
-    .apb_pwrite   (apb_pwrite),
-    .apb_pwdata   (apb_pwdata),
-    .apb_prdata   (apb_prdata),
-    .apb_pready   (apb_pready),
-    .apb_pslverr  (apb_pslverr),
-    .scan_en      (scan_en),
-    .test_mode    (test_mode),
-    .scan_in      (scan_in),
-    .scan_out     (scan_out)
+    .ssel3_data   (ssel_data[3])
   );
 
   // Control outputs
@@ -135,16 +105,17 @@ module lqp_reset_x_top_tb;
   assign values[14] = 32'(apb_pready);
   assign values[15] = 32'(apb_pslverr);
 
-  logic in_reset = 1'b1;
-  logic checking = 1'b0;
+  // Minimum reset lengths from the interface specification, section Resets.
+  // Both resets are held for the longer of the two.
+  localparam int PRESET_CYCLES = 4;
 
-  lqp_reset_x_monitor #(
-    .OUTPUTS (OUTPUTS)
-  ) u_monitor (
-    .clk      (clk),
-    .in_reset (in_reset),
-    .checking (checking),
-    .values   (values)
+  lqp_reset_x_drive #(
+    .OUTPUTS      (OUTPUTS),
+    .RESET_CYCLES (4),
+    .AFTER_CYCLES (400)
+  ) u_drive (
+    .clk    (clk),
+    .values (values)
   );
 
   // Edges seen in reset
@@ -166,39 +137,31 @@ module lqp_reset_x_top_tb;
   // Sequence
   // Both resets are released together on a falling edge of pclk, which is
   // away from every rising edge of clk.
-  int reset_cycles;
   int preset_cycles;
-  int after_cycles;
   int failures;
   realtime released;
   realtime ready_at = -1.0;
 
   always @(rast_ready) begin
-    if (!in_reset && rast_ready === 1'b1 && ready_at < 0.0) begin
+    if (!u_drive.in_reset && rast_ready === 1'b1 && ready_at < 0.0) begin
       ready_at = $realtime - released;
     end
   end
 
   initial begin
-    if (!$value$plusargs("reset_cycles=%d", reset_cycles)) begin
-      reset_cycles = RESET_CYCLES;
-    end
     if (!$value$plusargs("preset_cycles=%d", preset_cycles)) begin
       preset_cycles = PRESET_CYCLES;
     end
-    if (!$value$plusargs("after_cycles=%d", after_cycles)) begin
-      after_cycles = AFTER_CYCLES;
-    end
 
-    u_monitor.describe(0, "rast_ready", 1'b1);
-    u_monitor.describe(1, "rtex_ready", 1'b1);
+    u_drive.describe(0, "rast_ready", 1'b1);
+    u_drive.describe(1, "rtex_ready", 1'b1);
     for (int k = 0; k < 4; k++) begin
-      u_monitor.describe(2 + k, $sformatf("disp%0d_valid", k), 1'b1);
-      u_monitor.describe(6 + k, $sformatf("wret%0d_ready", k), 1'b1);
-      u_monitor.describe(10 + k, $sformatf("ssel%0d_valid", k), 1'b1);
+      u_drive.describe(2 + k, $sformatf("disp%0d_valid", k), 1'b1);
+      u_drive.describe(6 + k, $sformatf("wret%0d_ready", k), 1'b1);
+      u_drive.describe(10 + k, $sformatf("ssel%0d_valid", k), 1'b1);
     end
-    u_monitor.describe(14, "apb_pready", 1'b1);
-    u_monitor.describe(15, "apb_pslverr", 1'b0);
+    u_drive.describe(14, "apb_pready", 1'b1);
+    u_drive.describe(15, "apb_pslverr", 1'b0);
 
     // A sender may leave the data of an idle input at any value
     if ($test$plusargs("idle_data_x")) begin
@@ -213,40 +176,31 @@ module lqp_reset_x_top_tb;
 
     // The resets start unknown and fall shortly after time 0, so that the
     // synchronizers see a falling edge as at power-up.
-    #(RESET_START);
+    u_drive.start_reset();
     rst_n = 1'b0;
     presetn = 1'b0;
-    checking = 1'b1;
 
-    if (reset_cycles > 0 || preset_cycles > 0) begin
-      wait (clk_edges >= reset_cycles && pclk_edges >= preset_cycles);
+    if (u_drive.reset_cycles > 0 || preset_cycles > 0) begin
+      wait (clk_edges >= u_drive.reset_cycles && pclk_edges >= preset_cycles);
       @(negedge pclk);
     end else begin
-      #(CLK_PERIOD / 4);
+      // Both lengths are 0 here, so this is the quarter-cycle release of the slice
+      u_drive.hold_reset();
     end
     rst_n = 1'b1;
     presetn = 1'b1;
-    in_reset = 1'b0;
+    u_drive.end_reset();
     released = $realtime;
 
-    repeat (after_cycles) @(posedge clk);
-    @(negedge clk);
-    checking = 1'b0;
-
-    failures = u_monitor.report();
+    u_drive.check_after(failures);
     $display("reset-x lqp_top: %0d outputs, %0d failed, reset %0d clk and %0d pclk cycles, %0d cycles after release",
-             OUTPUTS, failures, clk_edges, pclk_edges, after_cycles);
+             OUTPUTS, failures, clk_edges, pclk_edges, u_drive.after_cycles);
     if (ready_at >= 0.0) begin
       $display("reset-x rast_ready rose %0.1f ns after release", ready_at);
     end else begin
       $display("reset-x rast_ready stayed low after release");
     end
-    if (failures != 0) begin
-      $error("RESET X FAIL");
-    end else begin
-      $display("RESET X PASS");
-    end
-    $finish;
+    u_drive.finish(failures);
   end
 
 endmodule

@@ -4,17 +4,7 @@ module scan_shift_top_tb;
 
   localparam int CHAINS = lqp_pkg::TOP_CHAINS;
 
-  logic clk;
-  logic pclk;
-  logic [CHAINS-1:0] scan_in;
-  logic [CHAINS-1:0] scan_out;
-
-  scan_shift_check #(.CHAINS(CHAINS)) u_check (
-    .clk      (clk),
-    .pclk     (pclk),
-    .scan_in  (scan_in),
-    .scan_out (scan_out)
-  );
+  `include "scan_shift_harness.svh"
 
   // Shift mode, with both resets released and the functional inputs low
   lqp_top dut (
