@@ -4,7 +4,7 @@ Ludwigite-QP is the variable-rate shading quad packer of a mobile GPU's pixel fr
 
 ![The routed top: four slices in a row along the south edge, the rate SRAMs and top logic in the north strip](doc/pictures/top_routed.png)
 
-**Status: not signed off.** One `make signoff` from a clean checkout (run top-17, on the files of commit 593fbcb) gave SIGNOFF OPEN at `lqp_slice` and SIGNOFF FAIL at `lqp_top`. The slice is open only on the locked goal `width_um`, which names a figure that sign-off does not measure. The top failed on one slew (`u_slice1/scan_en`, 289 ps against 277 ps); the ECO that sizes that buffer up came after the run (commit bae303f) and passed sign-off's electrical, slack and routing checks on the same layout, but the whole run has not been repeated. Its other open items are sign-off's static IR drop (a tool row), four mutants short of the bar, and the slice's open verdict. The RTL is frozen. The final revision's RTL is written as a patch; its testbench, layout and sign-off are not done.
+**Status: not signed off.** One `make signoff` from a clean checkout (run top-17, on the files of commit 593fbcb) gave SIGNOFF OPEN at `lqp_slice` and SIGNOFF FAIL at `lqp_top`. The slice is open only on the locked goal `width_um`, which names a figure that sign-off does not measure. The top failed on one slew (`u_slice1/scan_en`, 289 ps against 277 ps); the ECO that sizes that buffer up came after the run (commit bae303f) and passed sign-off's electrical, slack and routing checks on the same routed database. A second `make signoff` in the same checkout with that ECO (top-18, commit 9f631f1, rebuilding the top from its ECO on) had passed electrical, slack, clocks, LVS, routing and the gate-level bench of the top when this revision landed, and was still running, so its verdict is not recorded here. Its other open items are sign-off's static IR drop (a tool row), four mutants short of the bar, and the slice's open verdict. The RTL is frozen. The final revision's RTL is written as a patch; its testbench, layout and sign-off are not done.
 
 ## Targets
 
