@@ -384,7 +384,7 @@ The chip feeds them from bumps above the block.
 
 The block's static IR drop is analysed with a bump model, which
 ``flow/pdn/bumps.py`` turns into the feed points under ``[power]`` in
-``signoff/lqp_top.toml``. Each rail has a bump every 50 um in x and y,
+``signoff/lqp_top.common.toml``. Each rail has a bump every 50 um in x and y,
 ``VDD`` from (25, 25) um and ``VSS`` from (50, 50) um. A bump is a 16 um pad
 that feeds the M9 straps of its net under it every 2 um along them. The drop
 then counts from the bumps down, and a chip with sparser bumps over the block

@@ -36,7 +36,7 @@ routed-picture-top: $(TOP_LAYOUT)/final.gds
 # Bump feed points of the top's sign-off, written into the [power] table of its configuration
 .PHONY: bumps-top
 bumps-top: $(TOP_LAYOUT)/1_floorplan.odb
-	$(PYTHON) flow/pdn/bumps.py $(TOP_LAYOUT)/1_floorplan.def signoff/lqp_top.toml
+	$(PYTHON) flow/pdn/bumps.py $(TOP_LAYOUT)/1_floorplan.def signoff/lqp_top.common.toml
 
 # Pin positions of both routed levels, the record of the base revision's frozen pins
 .PHONY: pin-tables
