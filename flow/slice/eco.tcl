@@ -129,10 +129,21 @@ puts "gates moved to a slower flavour: [slow_hold_paths $hold_target $slack_guar
 # slack keeps the guard. The target allows for the estimates as the hold target does.
 puts "gates moved to a faster flavour: [speed_setup_paths 3 $slack_guard]"
 
+# Test-control trees, which sign-off judges for slew although both modes hold them constant
+# (the final revision's counter flops read 364 ps against 320 ps at their scan enables)
+set resized_nets [size_test_control_drivers $block {scan_en test_mode}]
+read_sdc $::env(LQP_SDC)
+set_propagated_clock [all_clocks]
+
 detailed_placement
 global_route -end_incremental
 
 puts "nets touched by the repair: [unroute_touched_nets $block $pins_before]"
+foreach net $resized_nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 
 # Route what the repair changed, then clear the router's markers
 detailed_route -output_drc $results/5_eco_drc.rpt -verbose 1

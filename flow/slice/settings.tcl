@@ -300,6 +300,48 @@ proc unroute_touched_nets {block pins_before} {
   return $touched
 }
 
+# Test-control drivers over the slew limit
+# scan_en and test_mode are held constant in both modes, so repair sees no slew on their
+# trees, but sign-off judges it there too. With the case analysis lifted, each buffer or
+# inverter that drives a pin over its limit is made larger. The nets on both its sides are
+# returned, since their wires must be routed again to the new pins. The caller reads its
+# constraints again afterwards.
+set test_control_sizes {INV {INVx6 INVx11} BUF {BUFx6f BUFx12f}}
+proc size_test_control_drivers {block ports} {
+  global test_control_sizes
+  unset_case_analysis [get_ports $ports]
+  set drivers {}
+  with_output_to_variable slews {report_check_types -max_slew -violators -verbose}
+  foreach {match name} [regexp -all -inline {Pin (\S+) [\^v]} $slews] {
+    set pin [get_pins $name]
+    if {[get_property $pin direction] ne "output"} {
+      set pin [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    }
+    if {[llength $pin] == 1} {
+      dict set drivers [get_full_name [get_cells -of_objects $pin]] 1
+    }
+  }
+  set nets {}
+  foreach name [dict keys $drivers] {
+    set driver [$block findInst $name]
+    set master [[$driver getMaster] getName]
+    if {![regexp {^(INV|BUF)x(\d+)f?_ASAP7_75t_(\w+)$} $master -> kind size flavour]} {
+      puts "test control driver $name ($master) left as it is"
+      continue
+    }
+    lassign [dict get $test_control_sizes $kind] larger largest
+    set wanted [expr {$size < [regsub -all {\D} $larger ""] ? $larger : $largest}]
+    $driver swapMaster [[ord::get_db] findMaster ${wanted}_ASAP7_75t_$flavour]
+    foreach iterm [$driver getITerms] {
+      if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+        lappend nets [$iterm getNet]
+      }
+    }
+    puts "test control driver $name made $wanted from $master"
+  }
+  return [lsort -unique $nets]
+}
+
 # GDS from the routed DEF, through a run-time technology file that names every LEF by its full path
 # The fakeram and fakeregfile macros come with no layout, so their cells are allowed to stay
 # empty. Sign-off takes them as black boxes by their LEF.

@@ -8,7 +8,14 @@ source $flow_dir/top/settings.tcl
 read_top_views {slow fast}
 set_thread_count 4
 
-read_db $results/4_route.odb
+# The base revision starts from its routed database. The final revision starts from the base
+# revision's ECO result, with the final slice's views in LQP_SLICE_VIEWS.
+if {[info exists ::env(LQP_ECO_START)]} {
+  set start $::env(LQP_ECO_START)
+} else {
+  set start $results/4_route
+}
+read_db $start.odb
 set_mode func
 set ::clock_tree_built 1
 set_stage_rules $top_signal_layers $top_clock_layers
@@ -16,9 +23,9 @@ set_global_routing_layer_adjustment M2-M6 0.25
 set_global_routing_layer_adjustment M7 0
 
 # Timing on the extracted wires
-read_extracted_wires $results/4_route.spef
+read_extracted_wires $start.spef
 report_slack_summary
-add_shift_mode {slow fast} $results/4_route.spef
+add_shift_mode {slow fast} $start.spef
 report_shift_slack
 
 # Repairs on the extracted wires
@@ -41,25 +48,9 @@ if {$limit_violations > 0} {
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 0
 
-# scan_en and test_mode are constant in both modes, so the repairs see no slew on their trees,
-# but sign-off judges it there too (u_slice1/scan_en read 289 ps against 277 ps). With the case
-# analysis lifted, the buffer that drives a pin over its limit is made a size larger.
-unset_case_analysis [get_ports {scan_en test_mode}]
-with_output_to_variable slews {report_check_types -max_slew -violators -verbose}
-set resized_nets {}
-foreach {match name} [regexp -all -inline {Pin (\S+) [\^v]} $slews] {
-  lassign [split $name /] inst_name pin_name
-  set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
-  foreach iterm [$net getITerms] {
-    set driver [$iterm getInst]
-    if {![$iterm isOutputSignal] || ![regexp {^BUFx\d+f?_ASAP7_75t_(\w+)$} [[$driver getMaster] getName] -> flavour]} {
-      continue
-    }
-    $driver swapMaster [[ord::get_db] findMaster BUFx6f_ASAP7_75t_$flavour]
-    lappend resized_nets $net [[$driver findITerm A] getNet]
-    puts "test control buffer [$driver getName] made BUFx6f for $name"
-  }
-}
+# Test-control trees, which sign-off judges for slew although both modes hold them constant
+# (u_slice1/scan_en read 289 ps against 277 ps)
+set resized_nets [size_test_control_drivers $block {scan_en test_mode}]
 read_sdc $::env(LQP_SDC)
 set_propagated_clock [all_clocks]
 
