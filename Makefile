@@ -35,6 +35,8 @@ include flow/checks/checks.mk flow/checks/targets.mk tests/scan_shift.mk tests/r
 include flow/handoff.mk
 # The final revision, built from the base revision's databases and the patches in eco/final
 include flow/final.mk
+# Revision notes of both revisions from their sign-off runs
+-include flow/notes.mk
 SLICE_LAYOUT ?= $(BUILD)/layout/lqp_slice
 TOP_LAYOUT ?= $(BUILD)/layout/lqp_top
 SLICE_PLACED_NETLIST ?= $(SLICE_LAYOUT)/2_place.v
@@ -140,9 +142,12 @@ early-top: $(TOP_EARLY)
 	signoff run signoff/lqp_top.toml --early $(TOP_EARLY) $(TOP_EARLY_VIEWS) --out $(BUILD)/signoff_ci/top_early
 
 # Sign-off of both levels, the slice first because the top reads its views. The routed
-# databases and GDS come from the layout stages.
+# databases and GDS come from the layout stages. The final revision starts from the base's
+# databases, and its sign-off runs even where the base's has failed. With -j 2 the two
+# revisions' runs overlap where their inputs allow.
 .PHONY: signoff signoff-slice signoff-top
-signoff: signoff-top
+signoff:
+	$(MAKE) -k signoff-top signoff-final
 
 # SIGNOFF_FLAGS=--record writes the runs' figures into runs/signoff.csv
 SIGNOFF_FLAGS ?=

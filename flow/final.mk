@@ -16,6 +16,7 @@ final_env = LQP_RESULTS=$(FINAL_LAYOUT) LQP_NETLIST=$(FINAL_NETLIST) LQP_SDC=$(S
 
 .PHONY: final-src synth-final-slice floorplan-final-slice place-final-slice layout-final-slice
 .PHONY: eq-place-final-slice check-final-slice check-frozen-final check-frozen-final-bad
+.PHONY: layout-final-top check-frozen-final-top signoff-final signoff-final-slice signoff-final-top own-checks-final
 
 # Patched copy of the tracked tree
 $(FINAL_DIR)/inputs.sha: FORCE
@@ -42,8 +43,9 @@ $(FINAL_NETLIST): $(FINAL_DIR)/applied FORCE
 synth-final-slice: $(FINAL_NETLIST)
 	@cat $(FINAL_SYNTH)/counts.txt
 
-# The base floorplan is read and never rebuilt here, so its hash stands in for it
-$(FINAL_LAYOUT)/base.sha: FORCE
+# The base floorplan is read and never rebuilt here, so its hash stands in for it. Only a
+# missing one is made first, which a clean checkout needs.
+$(FINAL_LAYOUT)/base.sha: FORCE | $(BASE_SLICE_LAYOUT)/1_floorplan.odb
 	@test -f $(BASE_SLICE_LAYOUT)/1_floorplan.odb || { echo "$(BASE_SLICE_LAYOUT)/1_floorplan.odb is missing"; exit 1; }
 	$(call content_stamp,$(BASE_SLICE_LAYOUT)/1_floorplan.odb,)
 
@@ -103,4 +105,61 @@ check-frozen-final-bad:
 	  $(FINAL_LAYOUT)/final.def > $(FROZEN_BAD)/final.def
 	if $(PYTHON) flow/final/compare_frozen.py $(BASE_SLICE_LAYOUT)/final.def $(FROZEN_BAD)/final.def > $(FROZEN_BAD)/compare.log 2>&1; then \
 	  echo "the comparison passed a moved SRAM and pin"; exit 1; fi
-	for name in srams pins; do grep -E "^FAIL  $$name " $(FROZEN_BAD)/compare.log || { echo "$$name did not fail"; exit 1; }; done
+	for name in macros pins; do grep -E "^FAIL  $$name " $(FROZEN_BAD)/compare.log || { echo "$$name did not fail"; exit 1; }; done
+
+# Final top: an ECO on the base top's routed database with the final slice's views
+FINAL_TOP_LAYOUT := build/layout_final/lqp_top
+BASE_TOP_LAYOUT ?= build/layout/lqp_top
+final_top_env = LQP_RESULTS=$(FINAL_TOP_LAYOUT) LQP_SDC=$(TOP_SDC) LQP_SLICE_VIEWS=$(FINAL_LAYOUT)
+
+$(FINAL_TOP_LAYOUT)/base.sha: FORCE | $(BASE_TOP_LAYOUT)/5_eco.odb
+	@test -f $(BASE_TOP_LAYOUT)/5_eco.odb || { echo "$(BASE_TOP_LAYOUT)/5_eco.odb is missing"; exit 1; }
+	$(call content_stamp,$(BASE_TOP_LAYOUT)/5_eco.odb $(BASE_TOP_LAYOUT)/5_eco.spef,)
+
+$(FINAL_TOP_LAYOUT)/5_eco.odb: $(FINAL_TOP_LAYOUT)/base.sha $(FINAL_LAYOUT)/lqp_slice_fast.lib flow/top/eco.tcl \
+  $(TOP_LATE_SCRIPTS) $(TOP_SDC)
+	$(call layout_step,$(final_top_env) LQP_ECO_START=$(BASE_TOP_LAYOUT)/5_eco,flow/top/eco.tcl,$(FINAL_TOP_LAYOUT)/5_eco.log)
+
+$(FINAL_TOP_LAYOUT)/final.gds: $(FINAL_TOP_LAYOUT)/5_eco.odb flow/top/finish.tcl $(FINAL_LAYOUT)/final.gds
+	$(call layout_step,$(final_top_env),flow/top/finish.tcl,$(FINAL_TOP_LAYOUT)/6_finish.log)
+
+$(FINAL_TOP_LAYOUT)/final.def $(FINAL_TOP_LAYOUT)/final.odb: $(FINAL_TOP_LAYOUT)/final.gds ;
+
+layout-final-top: $(FINAL_TOP_LAYOUT)/final.gds
+
+# Outline, pins, grid and the slices' and SRAMs' placement of the final top against the base's
+check-frozen-final-top:
+	$(PYTHON) flow/final/compare_frozen.py $(BASE_TOP_LAYOUT)/final.def $(FINAL_TOP_LAYOUT)/final.def
+
+# Sign-off of the final revision, the slice first because the top reads its views and power
+signoff-final: signoff-final-top
+
+signoff-final-slice: $(FINAL_NETLIST) $(FINAL_LAYOUT)/final.def $(FINAL_LAYOUT)/lqp_slice_fast.lib
+	signoff run signoff/lqp_slice-final.toml $(SIGNOFF_FLAGS)
+
+signoff-final-top: signoff-final-slice $(TOP_NETLIST) $(FINAL_TOP_LAYOUT)/final.def
+	signoff run signoff/lqp_top-final.toml $(SIGNOFF_FLAGS); status=$$?; \
+	$(MAKE) own-checks-final || status=1; \
+	exit $$status
+
+# The project's own checks of the final revision, on its layout folders and sign-off reports
+FINAL_CHECK_VARS = LAYOUT_DIR=build/layout_final SLICE_NETLIST=$(FINAL_NETLIST) \
+  SLICE_SIGNOFF_REPORT=build/signoff/lqp_slice-final/report.json TOP_SIGNOFF_REPORT=build/signoff/lqp_top-final/report.json \
+  TARGETS_DIR=build/targets_final SCAN_SHIFT_DIR=build/scan_shift_final RESET_X_BUILD=build/reset_x_final
+
+own-checks-final:
+	@status=0; \
+	for target in check-frozen-final check-frozen-final-top check-final-slice; do \
+	  $(MAKE) $$target || { echo "FAIL  $$target"; status=1; }; \
+	done; \
+	$(MAKE) $(FINAL_CHECK_VARS) own-checks || status=1; \
+	exit $$status
+
+# Hand-off views of the final revision, in a folder of their own
+.PHONY: handoff-final handoff-both
+handoff-final:
+	$(MAKE) handoff HANDOFF_NAME=final HANDOFF_SLICE_LAYOUT=$(FINAL_LAYOUT) HANDOFF_TOP_LAYOUT=$(FINAL_TOP_LAYOUT)
+
+handoff-both:
+	$(MAKE) handoff
+	$(MAKE) handoff-final

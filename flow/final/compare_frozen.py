@@ -1,11 +1,11 @@
 #!/usr/bin/env python3
-"""Outline, rows, tracks, pins, supply grid, SRAMs and taps of a DEF against the base revision's."""
+"""Outline, rows, tracks, pins, supply grid, macros and taps of a DEF against the base revision's."""
 
 import re
 import sys
 from collections import Counter
 
-SRAM_MASTERS = ("fakeram7_64x256", "fakeregfile_128x64")
+MACRO_MASTERS = ("fakeram7_64x256", "fakeregfile_128x64", "fakeram_256x64", "lqp_slice")
 READ_SECTIONS = ("COMPONENTS", "PINS", "SPECIALNETS")
 
 
@@ -124,12 +124,13 @@ def main():
         shapes = base_grid[net].count(" NEW ") + 1
         item(f"grid/{net}", same, f"{shapes} shapes and vias {'as in the base' if same else 'differ from the base'}")
 
-    is_sram = lambda master: master in SRAM_MASTERS
-    base_srams = components(base, is_sram)
-    if len(base_srams) != 8:
-        item("srams", False, f"{len(base_srams)} SRAMs in the base, 8 expected")
+    # The slice holds 8 SRAMs, and the top 4 slices and 2 SRAMs
+    is_macro = lambda master: master in MACRO_MASTERS
+    base_macros = components(base, is_macro)
+    if len(base_macros) not in (6, 8):
+        item("macros", False, f"{len(base_macros)} macros in the base, 8 in a slice or 6 in the top expected")
     else:
-        compare_named("srams", base_srams, components(final, is_sram), "SRAMs")
+        compare_named("macros", base_macros, components(final, is_macro), "macros")
 
     is_tap = lambda master: master.startswith("TAPCELL")
     base_taps = Counter(place[:1] + place[2:] for place in components(base, is_tap).values())
