@@ -79,8 +79,59 @@ base's. On a copy with one map SRAM moved 1.08 um and ``cfg_flush`` moved
 0.96 um it fails on both (``make check-frozen-final-bad``). The final
 slice's abstract is byte for byte the base's.
 
-Not yet run: the final revision's bench, its whole sign-off, the top's ECO
-with the final slice's views (``flow/final/top_eco.tcl`` is written and not
-run), and the hand-off of this revision. Every cell is placed again, so
-sign-off's frozen placement would count 23,525 cells moved; only the
-floorplan carries over.
+final-1 did not run the final revision's bench, its whole sign-off, the
+top's ECO with the final slice's views, or the hand-off of this revision.
+Every cell is placed again, so sign-off's frozen placement would count
+23,525 cells moved. Only the floorplan carries over.
+
+final-2: scan enables of the new counter flops
+----------------------------------------------
+
+final-2 is the same flow on a new machine, with the files of commit
+9731524 and then of commit e8099a1. Sign-off of the final slice without its
+function group (run final_slice_a) failed one check:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed
+         fail slew/func/SS: 14 pins over; worst u_stats.increment_held[7][0]$_SDFF_PP0_/SE 0.3644 ns (at most 0.32)
+
+The scan enable of the merge counter's flops hangs on one inverter
+(``rebuffer7969``, INVx2) with 13 loads. Both modes hold ``scan_en`` constant,
+so repair never sees a slew on that tree, but sign-off judges it. This is the
+fault that the base top met at ``u_slice1/scan_en``. The sizing that the top's
+ECO did for it is now a proc that both ECOs call. It lifts the case analysis,
+makes each buffer or inverter that drives a pin over its limit larger
+(INVx2 became INVx6 here) and has the router wire its nets again. The base
+slice and top had no such pin, and their final DEFs came out byte for byte
+the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - final slice
+     - final_slice_a (9731524)
+     - final_slice_b (e8099a1)
+   * - electrical
+     - 14 pins over, worst 364.4 ps
+     - pass
+   * - setup / hold, ECO estimate (ps)
+     - +1.4 / +2.3
+     - +1.4 / +2.4
+   * - sign-off slack, frozen, DRC, LVS, routing
+     - pass
+     - pass
+
+final_slice_b could not run power and ir, because the bench did not build
+from the patched copy (the merge runs' include file was not on the include
+path of its design file). The function group was left out of both runs.
+
+The final top is the base top's ECO database with the final slice's timing
+views (``make layout-final-top``). The slice's abstract is byte for byte the
+base's, so the database keeps its slice masters. Repair found no net over a
+limit and added one hold buffer, four nets were routed again, and the router
+left no marker. Setup stayed at +24.6 ps and hold at +6.5 ps in the ECO's own
+estimate, as in the base top. The slice clock pins arrive within 0.2 ps of the
+base's. Our frozen comparison of the final top against the base top passes on
+outline, rows, tracks, all 1,513 pins, every shape of the grid, the four
+slices and two rate SRAMs, and the 8,666 taps.
