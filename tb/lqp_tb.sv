@@ -666,7 +666,7 @@ module lqp_tb;
   endfunction
 
   // rst_n alone for exactly four clk edges, placed at a fraction of the cycle
-  task automatic core_reset(real fraction, int length = 4, bit stray_quad = 0);
+  task automatic core_reset(real fraction, int length = 4, bit stray_quad = 0, bit restart = 1);
     @(posedge clk);
     #(period_ns * fraction);
     rst_n = 1'b0;
@@ -676,7 +676,8 @@ module lqp_tb;
     // A quad of slice 2 ahead of its first tile start must be dropped
     if (stray_quad)
       slice_stream[2].push_back(make_quad(0, 0, 1, 4'h0, 5, 4, 3, 3, 3, 16'hffff));
-    refill();
+    if (restart)
+      refill();
     repeat (length) @(posedge clk);
     #(period_ns * fraction);
     rst_n = 1'b1;
@@ -1182,6 +1183,13 @@ module lqp_tb;
     real fractions [5] = '{0.1, 0.3, 0.5, 0.7, 0.9};
     logic [31:0] value;
 
+    // Every counter of every slice reads 0 after power-on, before any input
+    for (int k = 0; k < 4; k++)
+      for (int code = 0; code < 10; code++) begin
+        read_counter(k, code, value);
+        check("counters", value == 0, $sformatf("slice %0d counter %0d reads %0d after power-on", k, code, value));
+      end
+
     set_credits(2);
     set_timeout(12);
     set_draw(0, draw_word(4'h0, 3'd0, 3'd0, 2'd0));
@@ -1200,6 +1208,24 @@ module lqp_tb;
       clk_cycles(60 + 37 * i);
       core_reset(fractions[i], 4, i % 2);
       reset_traffic(2);
+      drain();
+      check_counters();
+    end
+
+    // rst_n alone mid-traffic with the rasterizer idle afterwards
+    // Accepted and stalled fine quads need input, so both counters of every slice read 0
+    // after the reset, whatever was accepted or stalled in the cycles before it.
+    foreach (fractions[i]) begin
+      reset_traffic(2);
+      clk_cycles(30 + 41 * i);
+      core_reset(fractions[i], 4, 0, 0);
+      clk_cycles(8);
+      for (int k = 0; k < 4; k++) begin
+        read_counter(k, 0, value);
+        check("counters", value == 0, $sformatf("slice %0d counts %0d accepted quads after a reset with no input", k, value));
+        read_counter(k, 8, value);
+        check("counters", value == 0, $sformatf("slice %0d counts %0d stalled cycles after a reset with no input", k, value));
+      end
       drain();
       check_counters();
     end
