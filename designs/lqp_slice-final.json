@@ -10,7 +10,7 @@
       "build/final/src/rtl/top/*.sv", "build/final/src/tb/lqp_model.sv", "build/final/src/tb/lqp_core_model.sv",
       "build/final/src/tb/lqp_slice_checker.sv", "build/final/src/tb/lqp_tb.sv"
     ],
-    "inc": [],
+    "inc": ["build/final/src"],
     "data": [],
     "seconds": 40,
     "instance": "dut.u_slice0",
@@ -26,7 +26,7 @@
       "+test=overlap +seed=6",
       "+test=flush +seed=7",
       "+test=random +seed=11",
-      "+test=random +seed=12"
+      "+test=merge_all +seed=20 +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/interface.rst",
