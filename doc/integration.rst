@@ -394,19 +394,20 @@ Each rail may drop 3% from the bumps to the cells at TT in ``func``. The
 design plan splits that as 0.5% inside the slice, which is fed over the whole
 length of its M6 straps, and 2.5% in the top's mesh down to the slice pins.
 Sign-off holds each level to its share, and we add both levels' drops on each
-rail in a check against 3%. The top's analysis counts each slice as a block of
+rail in a check against 3%. The base top's analysis counts each slice as a block of
 94 mW, which is the slice's sign-off power with 8% more for the final
-revision's logic, and each rate SRAM at 5 mW.
+revision's logic, and each rate SRAM at 5 mW. The final top's analysis counts
+each slice at the power of the final slice's own sign-off run.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the hand-off of the layouts in ``build/layout`` into
-``build/handoff/base``. The final revision is written the same way from its
-layout folders, for example ``make handoff HANDOFF_NAME=final
-HANDOFF_SLICE_LAYOUT=DIR/lqp_slice HANDOFF_TOP_LAYOUT=DIR/lqp_top``. The
-target reads the final databases as they stand and fails on a missing one.
-It never starts a layout run.
+``make handoff`` writes the hand-off of the base revision's layouts in
+``build/layout`` into ``build/handoff/base``, and ``make handoff-final`` writes
+the final revision's, from ``build/layout_final``, into
+``build/handoff/final`` (``make handoff-both`` writes both). Each target reads
+the final databases as they stand and fails on a missing one. It never starts
+a layout run.
 
 .. list-table::
    :header-rows: 1
