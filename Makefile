@@ -36,7 +36,7 @@ include flow/handoff.mk
 # The final revision, built from the base revision's databases and the patches in eco/final
 include flow/final.mk
 # Revision notes of both revisions from their sign-off runs
--include flow/notes.mk
+include flow/notes.mk
 SLICE_LAYOUT ?= $(BUILD)/layout/lqp_slice
 TOP_LAYOUT ?= $(BUILD)/layout/lqp_top
 SLICE_PLACED_NETLIST ?= $(SLICE_LAYOUT)/2_place.v
