@@ -275,12 +275,30 @@ Synthesis runs are in ``synthesis.rst``.
      - 1 edge over its adjusted capacity, by 0 tracks
      - 0
      - 131,600
+   * - `top-19 <top_closure.rst>`_
+     - clean ``make signoff``, commit 9731524
+     - both levels to GDS, whole sign-off, own checks
+     - +24.9
+     - 0.000
+     - +6.8
+     - 1 edge over its adjusted capacity, by 0 tracks
+     - 0
+     - 131,600
    * - `final-1 <final_revision.rst>`_
      - final revision's slice, 24,306 cells, commit 12a1d79
      - routed, ECO, GDS, views; sign-off of placement, frozen and slack
      - +2.4
      - 0.000
      - +1.9
+     - not recorded
+     - 0
+     - 18,142 (49.3%)
+   * - `final-2 <final_revision.rst>`_
+     - final revision, commits 9731524 and e8099a1
+     - slice and top routed, ECO, GDS; sign-off without the function group
+     - +1.4 (slice, ECO estimate)
+     - 0.000
+     - +2.4
      - not recorded
      - 0
      - 18,142 (49.3%)

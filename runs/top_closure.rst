@@ -211,3 +211,59 @@ drop at the top (5.72% and 5.62%, the tool row above): flat timing met at
 SS and FF in both modes, all 29 slice and 138 top chains shifted, no control
 output was unknown after reset, and every target check of utilization,
 channels, pins, chains, SLVT share and clock insertion passed.
+
+Top-19: the clean run with the ECO's test-control sizing
+--------------------------------------------------------
+
+``make signoff SIGNOFF_FLAGS="--record -j 6"`` ran from a clean checkout of
+commit 9731524 into an empty build folder on a new machine, in 140 minutes
+(sign-off 1.6d; the mutants alone took 66 minutes of the top's run beside its
+DRC). Both levels came out as in top-17, to the figure, except the slew that
+top-17 failed on.
+
+.. code-block:: text
+
+   SIGNOFF OPEN lqp_slice (not signed off): 27 passed; open: goals
+   fail drop/VDD: 5.7186 % (at most 2.5), 40 mV at u_slice0 (95.16, 75.417)
+   fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 1 set aside)
+   SIGNOFF OPEN lqp_top (not signed off): 25 passed; open: mutants, ir, levels, goals
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-17
+     - top-19
+   * - electrical
+     - fail, ``u_slice1/scan_en`` 289 ps against 277 ps
+     - pass
+   * - top setup / hold (ps)
+     - +24.9 / +6.8
+     - +24.9 / +6.8
+   * - port skew, clock slew (ps)
+     - 38.0, 33.5
+     - 38.0, 33.5
+   * - IR drop VDD / VSS
+     - 5.72% / 5.62%
+     - 5.72% / 5.62%
+   * - top mutants
+     - 25 of 30
+     - 25 of 30
+
+The drop row is a tool row, and we ran it again with the new sign-off
+version: its figures did not move, so the row stands with our grid analysis
+in its place. The top's mutant sample changed with the version. Survivor 5 of
+top-17 is gone, and a new survivor, 103, keeps ``u_slice2``'s timeout event
+register out of reset. Its stale value then reaches the timeout counter when
+the reset ends. No run reads the timeout counter of slice 2, and the counter
+checks after each core reset read only the counters that the model keeps.
+The reset run now reads every counter of every slice after power-on from a
+random start state, and the fine-quad and stall counters after a core reset
+with no input, all of which the interface specification sets to 0. With the
+timeout register of slice 2 left out of reset, the new reads fail on it
+(simulated with that change in a copy of the RTL), and the unmutated design
+passes. Survivors 9, 19, 28 and 29 stand as in top-17.
+
+The own checks passed but for the IR split, which reads sign-off's drop at
+the top: flat timing met at SS and FF in both modes, every chain shifted, no
+control output was unknown after reset, and the target checks passed.
