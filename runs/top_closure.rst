@@ -252,17 +252,18 @@ top-17 failed on.
 
 The drop row is a tool row, and we ran it again with the new sign-off
 version: its figures did not move, so the row stands with our grid analysis
-in its place. The top's mutant sample changed with the version. Survivor 5 of
-top-17 is gone, and a new survivor, 103, keeps ``u_slice2``'s timeout event
-register out of reset. Its stale value then reaches the timeout counter when
-the reset ends. No run reads the timeout counter of slice 2, and the counter
-checks after each core reset read only the counters that the model keeps.
-The reset run now reads every counter of every slice after power-on from a
-random start state, and the fine-quad and stall counters after a core reset
-with no input, all of which the interface specification sets to 0. With the
-timeout register of slice 2 left out of reset, the new reads fail on it
-(simulated with that change in a copy of the RTL), and the unmutated design
-passes. Survivors 9, 19, 28 and 29 stand as in top-17.
+in its place. The top's mutants are as in top-17, with survivors 5, 9, 19,
+28 and 29 in the draw that the bar judges. The control draw passed at 95%,
+but one of its survivors, 103, points at a gap in the bench: it keeps
+``u_slice2``'s timeout event register out of reset, and no run reads the
+timeout counter of slice 2. The reset run now reads every counter of every
+slice after power-on, and the fine-quad and stall counters after a core reset
+with no input, all of which the interface specification sets to 0. In the
+four-state simulator, with that register left out of reset in a copy of the
+RTL, the power-on reads fail on its unknown value. Sign-off's simulator starts
+the register at 0, though, and 103 survived again in release-1, because no
+run has a timeout event in the cycle before a core reset. It stays listed as
+a weakness of the bench.
 
 The own checks passed but for the IR split, which reads sign-off's drop at
 the top: flat timing met at SS and FF in both modes, every chain shifted, no
