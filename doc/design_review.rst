@@ -172,7 +172,8 @@ Second review
      - serious (final revision)
      - The other primitives' lanes leave alone and the arriving primitive
        keeps its lanes (design plan, section Final revision).
-     - final revision's bench
+     - final revision's bench, ``merge_split`` and ``merge_held`` inside
+       ``test=merge_all``; pass in release-1
    * - S5
      - Three primitives meet in one coarse quad, and the frozen beat can name
        only two.
@@ -222,8 +223,9 @@ in the documents, and the last column names the test that covers it.
      - Restrict that statement to the base revision and to the final
        revision while ``MERGE_EN`` has been 0 since the last ``rst_n``, and
        say that an entry merged earlier still leaves with all its primitives.
-     - final revision's bench, a run that clears ``MERGE_EN`` by a ``CTRL``
-       write and by ``presetn`` while a merged entry is open; open
+     - final revision's bench, ``merge_toggle`` (``MERGE_EN`` cleared by a
+       ``CTRL`` write) and ``merge_reset`` (``presetn`` alone while merged
+       entries are open) inside ``test=merge_all``; pass in release-1
    * - F2
      - The second example of Cross-primitive merge. Primitive 5 holds lanes
        0 and 1, primitive 6 holds lane 2, and a fine quad of primitive 6
@@ -241,8 +243,9 @@ in the documents, and the last column names the test that covers it.
        (empty where it covers none), and keep the old coverage only in the
        combined word, which serves lanes of the arriving primitive and
        helper lanes on an add or a merge.
-     - final revision's bench, the split of the second example with the
-       check that each covered sample is dispatched once; open
+     - final revision's bench, ``merge_split`` and the model's check of the
+       specification's examples, with the check that each covered sample is
+       dispatched once; pass in release-1
    * - F3
      - The design plan sets each level's chain count to its flop count over
        250, rounded up, and freezes the slice's scan pins at 29 chains
@@ -257,5 +260,5 @@ in the documents, and the last column names the test that covers it.
        22 at the top) and stay frozen, that the final slice must keep its
        29 chains at 300 flops or fewer each (at most 8,700 flops), and give
        the final revision's expected flop count in Sizing.
-     - chain check on the placed final slice, 29 chains with none over 300
-       flops; open
+     - chain check on the routed final slice: 29 chains, longest 247 flops,
+       7,150 flops; passes in release-1
