@@ -302,6 +302,15 @@ Synthesis runs are in ``synthesis.rst``.
      - not recorded
      - 0
      - 18,142 (49.3%)
+   * - `release-1 <final_revision.rst>`_
+     - clean ``make -j2 signoff``, commit 5f0fbef, both revisions
+     - all four levels to GDS, whole sign-off, own checks
+     - +24.9 (both tops)
+     - 0.000
+     - +6.8 (both tops)
+     - 1 edge over its adjusted capacity, by 0 tracks (top)
+     - 0
+     - 131,600 (top), 18,142 (slice)
    * - `top-power <top_power.rst>`_
      - committed RTL
      - floorplan

@@ -17,12 +17,32 @@ lqp_slice,setup_slack_ns,0.00344
 lqp_slice,synth_cells,23921
 lqp_slice,timed_endpoints,30866
 lqp_slice,wire_length_um,238808
+lqp_slice-final,bench_cycles,2967
+lqp_slice-final,bench_lane_occupancy_merge_off,0.523
+lqp_slice-final,bench_lane_occupancy_merge_on,0.579
+lqp_slice-final,bench_quads_per_cycle_2x1,0.995
+lqp_slice-final,bench_quads_per_cycle_2x2,0.995
+lqp_slice-final,bench_quads_per_kcycle,1000
+lqp_slice-final,bench_warps_per_8_cycles,1
+lqp_slice-final,cell_area_um2,4967.39
+lqp_slice-final,core_area_um2,17552
+lqp_slice-final,die_area_um2,18142.2
+lqp_slice-final,excepted_endpoints,3346
+lqp_slice-final,exceptions,7
+lqp_slice-final,hold_slack_ns,0.001985
+lqp_slice-final,max_delays_ns,0.6
+lqp_slice-final,period_ns,1.111
+lqp_slice-final,power_mw,86.7595
+lqp_slice-final,setup_slack_ns,0.002674
+lqp_slice-final,synth_cells,24298
+lqp_slice-final,timed_endpoints,30904
+lqp_slice-final,wire_length_um,243860
 lqp_top,bench_cycles,2967
 lqp_top,bench_quads_per_cycle_2x1,0.995
 lqp_top,bench_quads_per_cycle_2x2,0.995
 lqp_top,bench_quads_per_kcycle,1000
 lqp_top,bench_warps_per_8_cycles,1
-lqp_top,cell_area_um2,5186.3
+lqp_top,cell_area_um2,5186.37
 lqp_top,core_area_um2,129640
 lqp_top,die_area_um2,131595
 lqp_top,excepted_endpoints,2120
