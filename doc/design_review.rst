@@ -261,4 +261,5 @@ in the documents, and the last column names the test that covers it.
        29 chains at 300 flops or fewer each (at most 8,700 flops), and give
        the final revision's expected flop count in Sizing.
      - chain check on the routed final slice: 29 chains, longest 247 flops,
-       7,150 flops; passes in release-1
+       7,150 flops; passes on final-2, whose layout release-1 repeats byte
+       for byte
