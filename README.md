@@ -4,59 +4,55 @@ Ludwigite-QP is the variable-rate shading quad packer of a mobile GPU's pixel fr
 
 ![The routed top: four slices in a row along the south edge, the rate SRAMs and top logic in the north strip](doc/pictures/top_routed.png)
 
-**Status: not signed off.** One `make signoff` from a clean checkout (run top-17, on the files of commit 593fbcb) gave SIGNOFF OPEN at `lqp_slice` and SIGNOFF FAIL at `lqp_top`. The slice is open only on the locked goal `width_um`, which names a figure that sign-off does not measure. The top failed on one slew (`u_slice1/scan_en`, 289 ps against 277 ps); the ECO that sizes that buffer up came after the run (commit bae303f) and passed sign-off's electrical, slack and routing checks on the same routed database. A second `make signoff` in the same checkout with that ECO (top-18, commit 9f631f1, rebuilding the top from its ECO on) had passed electrical, slack, clocks, LVS, routing and the gate-level bench of the top when this revision landed, and was still running, so its verdict is not recorded here. Its other open items are sign-off's static IR drop (a tool row), four mutants short of the bar, and the slice's open verdict. The RTL is frozen. The final revision's RTL is written as a patch; its testbench, layout and sign-off are not done.
+**Release 1.0: not signed off.** Release 1.0 is the tag `v1.0` on commit 5f0fbef. One `make -j2 signoff` from a clean checkout of that commit into an empty build folder (run release-1) built both revisions from synthesis to GDS and signed off their levels with the own checks. The base slice, the base top and the final slice came out SIGNOFF OPEN, so nothing is signed off. The final top's sign-off was still running when this revision landed (its LVS, DRC and mutants), so it has no verdict; every other check of it passed or is open on a listed row. Each open item is listed in `signoff/pending` with its figure and cause: the locked goal `width_um`, which names a figure that sign-off does not measure (all four levels, and the tops' levels check with it), sign-off's static IR drop at the tops (a tool row, with our own grid analysis in its place), and the top's mutants, 25 of 30 against a bar of 26. Commits after 5f0fbef change documents, run records and the revision-note generator only.
+
+The final revision adds the cross-primitive quad merge (interface specification, section Cross-primitive merge) in the base revision's outline, pins, grid and SRAM placement, as an ECO on the base revision's databases.
 
 ## Targets
 
-Figures are from top-17, the clean `make signoff` on the files of commit 593fbcb, unless the last column names another run; each run is recorded in `runs/`. The slice in top-17 gave the same figures as slice-12 (commit 7163578). Timing is at SS (0.63 V, 100 C) with 5% OCV and 35 ps of setup uncertainty.
+Figures are from release-1 on commit 5f0fbef unless the last column names another source. Timing is at SS (0.63 V, 100 C) with 5% OCV and 35 ps of setup uncertainty; hold is the worst of the three corners. Figures through an SRAM, the slice's timing models at SS and FF and the tops' IR drop rest on typical-only SRAM views or the slice abstract, and are estimates.
 
-| target | specification | measured | run |
-|---|---|---|---|
-| core clock, slice | 1.111 ns at SS, setup and hold at SS, TT and FF | met: setup +3.4 ps, hold +0.8 ps (worst corner), extracted | top-17, slice sign-off |
-| core clock, top | 1.111 ns at SS | met: setup +24.9 ps, hold +6.8 ps (worst corner), both modes | top-17, top sign-off |
-| core clock, flat | 1.111 ns at SS | met: setup +7.9 ps (inside the slice), hold +6.7 ps at FF; design review R11 pairs +115.1 ps and more | top-17, flat timing |
-| shift mode | 10 ns, reset bound 1 ns | met: +37.6 ps on the reset bound at the top, +42.5 ps flat | top-17 |
-| APB clock | 10 ns | met | top-17 |
-| port skew, clock slew | 5% of the period at port registers, 60 ps | 35.8 ps at SS, 38.0 ps at FF; 33.5 ps slew at TT | top-17 |
-| slice sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks passed, open only on the locked goal `width_um` (sign-off reports `die_width_um`, 166.32 um) | top-17 |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 checks passed, DRC, LVS and routing clean; failed electrical (one slew, mended after the run); open: ir (tool row), mutants, levels, goals | top-17 |
-| throughput | 1,000 coarse quads per slice per 1,000 cycles at 1x1 | 1,000 (`FIGURE quads_per_kcycle`), a warp every 8 cycles at `OPEN_WARPS` 1, 2 and 3 | bench `test=workload` |
-| coarse rates | (design review R3) | 0.995 fine quads a cycle at 2x1 and at 2x2 | bench `test=coarse_rate` |
-| slice size | about 24,000 cells | 23,921 cells, 7,141 flops, `OPEN_WARPS` 2 | synthesis |
-| top size | about 14,000 cells of its own | 18,586 logic cells, 5,470 flops; the plan's estimate is corrected to 19,000 | synthesis |
-| slice utilization | 50% at RTL freeze | 50.0% routed, with the tree and hold repair, in 166.32 x 109.08 um | top-17, own check |
-| top outline | about 4:1 | 725.28 x 181.44 um, 4.00:1 | top-17 |
-| channels between slices | at most 12 um | 12.00 um | top-17, own check |
-| routing layers | slice M1 to M6, top M1 to M7 | as specified; M7 also holds the grid's straps under M9 | own check; sign-off |
-| SLVT share | at most 32% of cells | slice 3.9%, top 4.4% | top-17, own check |
-| scan chains | at most 300 flops, inside each slice | slice 29 chains (longest 247), top 22 of its own (longest 253); all 138 top chains shift at their lengths | top-17, scan shift simulation |
-| reset | no control output unknown after reset | none, RTL and both netlists of both levels | top-17, four-state reset simulation |
-| static IR drop, slice | 0.5% | 0.35% VDD, 0.34% VSS | top-17, slice sign-off |
-| static IR drop, top | 2.5% | sign-off 5.72% VDD, 5.62% VSS (a tool row, below); with the slice pins in pieces 1.00%; our grid analysis 1.54% VDD, 1.53% VSS | top-17, top-15, `make power-top` |
-| coverage | 90% of lines and branches | 100% at both levels, with three exclusions of code that no input reaches | top-17 |
-| mutants | 85% caught | slice passes; top 25 of 30 (83%) | top-17 |
+| target | specification | base revision | final revision | source |
+|---|---|---|---|---|
+| sign-off, slice | SIGNOFF PASS | OPEN, 27 checks passed, open only on the goal `width_um` | OPEN, 28 checks passed (frozen included), open only on `width_um` | release-1 |
+| sign-off, top | SIGNOFF PASS | OPEN, 25 checks passed, DRC, LVS and routing clean; open: mutants, ir (tool row), levels, goals | no verdict: release-1 had passed 23 checks (frozen, with its logic kind, slack, clocks, electrical, routing, power, bench, coverage and the gate-level bench among them) and left ir open on its tool row when this landed; LVS, DRC and the mutants were still running. Equivalence passed on the same database in final_top_a | release-1 |
+| core clock, slice | 1.111 ns, setup and hold at SS, TT and FF | setup +3.4 ps, hold +0.8 ps | setup +2.7 ps, hold +2.0 ps | release-1, slice sign-off |
+| core clock, top | 1.111 ns | setup +24.9 ps, hold +6.8 ps, both modes | setup +24.9 ps, hold +6.8 ps, both modes (final_top_a, the same routed top) | release-1, top sign-off |
+| core clock, flat | 1.111 ns at SS and FF, both modes | met: setup +7.9 ps (inside the slice), hold +6.7 ps at FF; design review R11 pairs +115.1 ps and more | met: setup +13.9 ps (inside the slice), hold +6.7 ps at FF; R11 pairs +133.1 ps and more (final-2, the same layouts) | release-1, flat timing |
+| port skew, clock slew | 55.6 ps at port registers, 60 ps | port skew 38.0 ps (worst corner), clock slew 33.5 ps | port skew 38.0 ps, clock slew 33.5 ps (final_top_a) | release-1 |
+| APB clock, shift mode | 10 ns | met | met | release-1 |
+| outline and pins | frozen for the final revision | slice 166.32 x 109.08 um, top 725.28 x 181.44 um (4.00:1) | the same: outline, 394 slice and 1,513 top pins, grid, SRAMs and slices as in the base | release-1, sign-off frozen check and `make check-frozen-final`, `check-frozen-final-top` |
+| throughput | 1,000 coarse quads per slice per 1,000 cycles | 1,000, a warp every 8 cycles | 1,000 | bench `test=workload` |
+| lane occupancy, mixed primitives | higher with the merge | 0.523 | 0.579 with the merge on (0.523 off) | bench `merge_all` |
+| slice size | about 24,000 cells, final about 8% more | 23,921 cells, 7,141 flops | 24,298 cells (+1.6%), 7,150 flops | synthesis |
+| top size | about 14,000 cells of its own | 18,586 logic cells, 5,470 flops | the base top's netlist with the ECO's buffers | synthesis |
+| slice utilization | 50% at RTL freeze, about 54% final | 50.0% | 49.3% (the merge came out at 1.6% of the cells, not 8%) | own check |
+| channels between slices | at most 12 um | 12.00 um | the same | own check |
+| routing layers | slice M1 to M6, top M1 to M7 | as specified | as specified | own check, sign-off |
+| SLVT share | at most 32% of cells | slice 3.9%, top 4.4% | slice 4.5%, top 4.4% | own check |
+| scan chains | at most 300 flops, inside each slice | slice 29 (longest 247), top 22 of its own; all chains shift | the same chain counts; all chains shift | own checks |
+| reset | no control output unknown after reset | none | none | four-state reset simulation |
+| static IR drop, slice | 0.5% | 0.35% VDD | 0.35% VDD | slice sign-off |
+| static IR drop, top | 2.5% | sign-off 5.72% VDD, 5.62% VSS (tool row); our grid analysis 1.54% VDD, 1.53% VSS | sign-off 5.28% VDD, 5.19% VSS with each slice at its own 86.8 mW (tool row, same cause) | release-1, top-15 (`make power-top`) |
+| power | (estimate) | slice 86.7 mW, top 394.5 mW with each slice at 94 mW | slice 86.8 mW; the top counts each slice at that power | sign-off, at TT |
+| coverage | 90% of lines and branches | 100% at both levels | 100% at both levels | release-1 |
+| mutants | 85% caught | slice 90%; top 25 of 30 (83%) | slice 90%; top not finished in release-1; the same top RTL and bench as the base | release-1 |
 
 ## What is closed and what is open
 
 Closed:
 
-- The specification, the design plan and the review table, the whole RTL with its testbench, and the workload at 1,000 quads per 1,000 cycles.
-- RTL freeze, with the outlines in the locked limits and the base revision's pin positions in `doc/pins/`.
-- The slice through GDS and a timing view for each corner, signed off on every check but the goal that the lock misnames.
-- The top's input stage clock. Repair on the global routes had buffered some 13,000 nets over the slices and pushed the stage's clock nets onto detours; the route stage now repairs timing alone, and port skew and clock slew pass at every corner (`runs/top_closure.rst`).
-- The top's grid: M7 straps under the M9 straps with a cut pitch for each via layer, and a halo that keeps the M5 straps off the slices' pins. DRC, LVS and the router's check are clean.
-- Listing items: unread reserved and ignored inputs, the scan crossings, the port buffer on `rast_valid`, the constant reserved outputs.
-- Own checks, each seen to fail on a bad input: flat timing, scan shift of every chain, the four-state reset simulation, the target checks (the chain walk now follows every repeater, and the boundary spread is held to the port-skew bar), and the grid analysis (`make power-top-bad`).
-- The hand-off targets (`make handoff`, `make handoff-vt-mix`) and the integration notes (`doc/integration.rst`).
-- The final revision's specification, its review (design review F1 to F3) and its RTL patch (`eco/final/rtl.patch`).
+- The specification, the design plan and its review, the whole RTL with its testbench, and the workload at 1,000 quads per 1,000 cycles.
+- The base revision at both levels through GDS, with every sign-off check passed but the open rows below. The top's input-stage clock, its grid, the listing items, the test-control slew and the own checks are closed (`runs/top_closure.rst`).
+- The final revision's slice: the merge specified and reviewed (design review F1 to F3), the RTL and testbench patches in `eco/final`, and the slice laid out in the base floorplan, signed off on every check but the goal `width_um`, with outline, pins, grid and SRAM placement equal to the base (`runs/final_revision.rst`). The final top is laid out as an ECO on the base top with the same outline, pins, grid and macro placement (`make check-frozen-final-top`).
+- The hand-off targets of both revisions (`make handoff`, `make handoff-final`), the integration notes (`doc/integration.rst`) and the revision notes (`doc/revision_base.rst`, `doc/revision_final.rst`).
 
 Open (each with its figure in `signoff/pending`):
 
-- `u_slice1/scan_en` slew in top-17. The ECO now sizes the test control buffers; a whole run of the top with it has not been made.
-- Sign-off's static drop at the top reads 5.72% against 2.5%. Sign-off feeds each slice's current into the middle of its full-width M6 pin shapes; with the pins described in pieces the same layout reads 1.00%. It stands as a tool row, with our own grid analysis (1.54%) in its place, and our IR split check reads the sign-off figure, so it fails too.
-- The locked goal `width_um` names a figure that sign-off does not measure, so the slice can reach only SIGNOFF OPEN, and the top's levels check is open with it.
-- The top's mutants: 25 of 30 caught against a bar of 26; none of the five survivors has a port sequence that the specification gives an outcome for.
-- The final revision: the testbench patch, the layout on the base databases, its sign-off configurations and release 1.0.
+- The final top's whole sign-off: release-1 was still running its LVS, DRC and mutants when this landed, and its own checks after the sign-off did not run. Of those, flat timing and the frozen comparisons ran on final-2's layouts, which release-1 repeats byte for byte, and passed. The scan shift and four-state reset simulations of the final revision have not been run.
+- The locked goal `width_um` names a figure that sign-off does not measure (it reports `die_width_um`, which matches the outline), so no level can give SIGNOFF PASS, and each top's levels check is open with its slice. The lock needs the goal renamed. This is a limit that misstates the requirements, and the project cannot change it.
+- Sign-off's static drop at the tops reads 5.72% VDD, 5.62% VSS against 2.5% (final top 5.28% and 5.19%). Sign-off feeds each slice's current into the middle of its full-width M6 pin shapes; with the pins described in pieces the same layout reads 1.00%. The row is a `tool:` row, tried again with sign-off 1.6d, and our own grid analysis (`make power-top`, 1.54%) stands in. Our IR split check reads sign-off's figure, so it fails too.
+- The top's mutants: 25 of 30 against a bar of 26 at the base top, whose RTL and bench the final top shares. None of the five survivors has a port sequence for which the specification gives an outcome. One survivor of the control draw (103) is a listed weakness of the bench.
 
 ## Documents
 
@@ -66,6 +62,7 @@ Open (each with its figure in `signoff/pending`):
 | `doc/interface.rst` | the interface specification: ports, records, registers and the rules that order outputs |
 | `doc/design_review.rst` | the review table of the plan's faults and the tests and runs that cover them |
 | `doc/integration.rst` | integration notes: instantiation, clocks, resets, modes, pins, supply and the hand-off views |
+| `doc/revision_base.rst`, `doc/revision_final.rst` | each revision's worst paths, congestion and Vt mix from its signed-off run (generated) |
 | `runs/README.rst` | every layout run with its figures, and a record of each run that decided something |
 | `tb/README.rst` | the testbench, its runs and how it reads the specification |
 | `flow/README.rst` | the layout scripts and their stages |
@@ -87,12 +84,15 @@ The test command is `make check`. It runs, side by side, the sign-off command's 
 | `make views-slice` | the slice through clock tree, routing, ECO, GDS and a timing view for each corner |
 | `make check-floorplan` | the floorplan and scan check of both levels |
 | `make early` | sign-off of the constraints before routing |
-| `make signoff` | both levels from synthesis to GDS, the whole sign-off of the slice, then the top, then the own checks (`SIGNOFF_FLAGS=--record` records the figures) |
+| `make signoff` | both revisions: each level from synthesis to GDS (the final revision as an ECO on the base's databases), the whole sign-off of each slice, then each top, then the own checks (`-j2` runs the revisions side by side, `SIGNOFF_FLAGS=--record` records the figures) |
+| `make layout-final-slice`, `make layout-final-top`, `make signoff-final` | the final revision's layouts and sign-off alone |
+| `make check-frozen-final`, `make check-frozen-final-top` | the final revision's outline, pins, grid and macros against the base's |
 | `make flat-timing`, `make check-targets` | flat timing across the levels, and the own target checks |
 | `make scan-shift`, `make reset-x` | the scan shift and four-state reset simulations, with their bad inputs |
 | `make pin-tables` | the pin position tables of both routed levels |
 | `make power-top`, `make power-top-bad` | our grid analysis of the floorplanned top, and its failure on a grid without stacks |
-| `make handoff`, `make handoff-vt-mix` | the hand-off views of a revision, and its Vt mix |
+| `make handoff`, `make handoff-final`, `make handoff-vt-mix` | the hand-off views of the base and the final revision, and the Vt mix |
+| `make notes-base`, `make notes-final` | the revision notes from the sign-off runs (`NOTE_RUN`, `NOTE_COMMIT`) |
 | `make all` | every result from the committed files |
 
 A stage reruns when the content of its inputs changes. `build/` may be a link to a scratch disk.
