@@ -119,6 +119,7 @@ $(FINAL_TOP_LAYOUT)/base.sha: FORCE | $(BASE_TOP_LAYOUT)/5_eco.odb
 $(FINAL_TOP_LAYOUT)/5_eco.odb: $(FINAL_TOP_LAYOUT)/base.sha $(FINAL_LAYOUT)/lqp_slice_fast.lib flow/top/eco.tcl \
   $(TOP_LATE_SCRIPTS) $(TOP_SDC)
 	$(call layout_step,$(final_top_env) LQP_ECO_START=$(BASE_TOP_LAYOUT)/5_eco,flow/top/eco.tcl,$(FINAL_TOP_LAYOUT)/5_eco.log)
+	cp $(BASE_TOP_LAYOUT)/scan_chains.txt $(FINAL_TOP_LAYOUT)/scan_chains.txt
 
 $(FINAL_TOP_LAYOUT)/final.gds: $(FINAL_TOP_LAYOUT)/5_eco.odb flow/top/finish.tcl $(FINAL_LAYOUT)/final.gds
 	$(call layout_step,$(final_top_env),flow/top/finish.tcl,$(FINAL_TOP_LAYOUT)/6_finish.log)
