@@ -30,8 +30,8 @@ Figures are from release-1 on commit 5f0fbef unless the last column names anothe
 | channels between slices | at most 12 um | 12.00 um | the same | own check |
 | routing layers | slice M1 to M6, top M1 to M7 | as specified | as specified | own check, sign-off |
 | SLVT share | at most 32% of cells | slice 3.9%, top 4.4% | slice 4.5%, top 4.4% | own check |
-| scan chains | at most 300 flops, inside each slice | slice 29 (longest 247), top 22 of its own; all chains shift | the same chain counts; all chains shift | own checks |
-| reset | no control output unknown after reset | none | none | four-state reset simulation |
+| scan chains | at most 300 flops, inside each slice | slice 29 (longest 247), top 22 of its own; all chains shift | the same chain counts; all 29 and 138 chains shift (final-2 layouts) | own checks |
+| reset | no control output unknown after reset | none | none, netlists of both levels (final-2 layouts) | four-state reset simulation |
 | static IR drop, slice | 0.5% | 0.35% VDD | 0.35% VDD | slice sign-off |
 | static IR drop, top | 2.5% | sign-off 5.72% VDD, 5.62% VSS (tool row); our grid analysis 1.54% VDD, 1.53% VSS | sign-off 5.28% VDD, 5.19% VSS with each slice at its own 86.8 mW (tool row, same cause) | release-1, top-15 (`make power-top`) |
 | power | (estimate) | slice 86.7 mW, top 394.5 mW with each slice at 94 mW | slice 86.8 mW; the top counts each slice at that power | sign-off, at TT |
@@ -49,7 +49,7 @@ Closed:
 
 Open (each with its figure in `signoff/pending`):
 
-- The final top's whole sign-off: release-1 was still running its LVS, DRC and mutants when this landed, and its own checks after the sign-off did not run. Of those, flat timing and the frozen comparisons ran on final-2's layouts, which release-1 repeats byte for byte, and passed. The scan shift and four-state reset simulations of the final revision have not been run.
+- The final top's whole sign-off: release-1 was still running its LVS, DRC and mutants when this landed, and its own checks after the sign-off did not run. Of those, flat timing, the frozen comparisons, the scan shift (29 slice and 138 top chains) and the four-state reset simulation of the final netlists ran on final-2's layouts, which release-1 repeats byte for byte, and passed. The target checks and the IR split of the final revision have not been run.
 - The locked goal `width_um` names a figure that sign-off does not measure (it reports `die_width_um`, which matches the outline), so no level can give SIGNOFF PASS, and each top's levels check is open with its slice. The lock needs the goal renamed. This is a limit that misstates the requirements, and the project cannot change it.
 - Sign-off's static drop at the tops reads 5.72% VDD, 5.62% VSS against 2.5% (final top 5.28% and 5.19%). Sign-off feeds each slice's current into the middle of its full-width M6 pin shapes; with the pins described in pieces the same layout reads 1.00%. The row is a `tool:` row, tried again with sign-off 1.6d, and our own grid analysis (`make power-top`, 1.54%) stands in. Our IR split check reads sign-off's figure, so it fails too.
 - The top's mutants: 25 of 30 against a bar of 26 at the base top, whose RTL and bench the final top shares. None of the five survivors has a port sequence for which the specification gives an outcome. One survivor of the control draw (103) is a listed weakness of the bench.
