@@ -4,7 +4,7 @@ Ludwigite-QP is the variable-rate shading quad packer of a mobile GPU's pixel fr
 
 ![The routed top: four slices in a row along the south edge, the rate SRAMs and top logic in the north strip](doc/pictures/top_routed.png)
 
-**Release 1.0: not signed off.** Release 1.0 is the tag `v1.0` on commit 5f0fbef. One `make -j2 signoff` from a clean checkout of that commit into an empty build folder (run release-1) built both revisions from synthesis to GDS and signed off their levels with the own checks. The base slice, the base top and the final slice came out SIGNOFF OPEN, so nothing is signed off. The final top's sign-off was still running when this revision landed (its LVS, DRC and mutants), so it has no verdict; every other check of it passed or is open on a listed row. Each open item is listed in `signoff/pending` with its figure and cause: the locked goal `width_um`, which names a figure that sign-off does not measure (all four levels, and the tops' levels check with it), sign-off's static IR drop at the tops (a tool row, with our own grid analysis in its place), and the top's mutants, 25 of 30 against a bar of 26. Commits after 5f0fbef change documents, run records and the revision-note generator only.
+**Release 1.0: not signed off.** Release 1.0 is the tag `v1.0` on commit 5f0fbef. One `make -j2 signoff` from a clean checkout of that commit into an empty build folder (run release-1) built both revisions from synthesis to GDS and signed off their levels with the own checks. The base slice, the base top and the final slice came out SIGNOFF OPEN, so nothing is signed off. The final top's sign-off was still running when this revision landed (its LVS, DRC and mutants), so it has no verdict; every other check of it passed or is open on a listed row. Each open item is listed in `signoff/pending` with its figure and cause: the locked goal `width_um`, which names a figure that sign-off does not measure (all four levels, and the tops' levels check with it), sign-off's static IR drop at the tops (a tool row, with our own grid analysis in its place), and the top's mutants, 25 of 30 against a bar of 26. Commits after 5f0fbef change documents, run records, the open rows and the revision-note generator, and copy the base top's scan chain list into the final top's layout folder for the scan shift check; none of them changes a layout or a sign-off input.
 
 The final revision adds the cross-primitive quad merge (interface specification, section Cross-primitive merge) in the base revision's outline, pins, grid and SRAM placement, as an ECO on the base revision's databases.
 
