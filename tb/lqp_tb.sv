@@ -1229,6 +1229,46 @@ module lqp_tb;
       drain();
       check_counters();
     end
+
+    // rst_n alone in each cycle around the timeout of a lone warp in every slice
+    // In one of these the timeout is the last event before the reset, and the timeout
+    // counter must still read 0 afterwards.
+    set_timeout(1);
+    for (int offset = 0; offset < 32; offset++) begin
+      longint quads_before [4];
+      int waited;
+      for (int k = 0; k < 4; k++) begin
+        int tile_x;
+        int tile_y;
+        next_tile(k, tile_x, tile_y);
+        tile_rates[k].push_back(64'h0);
+        quads_before[k] = accepted_quads[k];
+        slice_stream[k].push_back(make_quad(1, 0, 0, 4'h0, 40 + offset, tile_x, tile_y, 0, 0, 16'hffff));
+        tile_open[k] = 1;
+        open_tile_x[k] = tile_x;
+        open_tile_y[k] = tile_y;
+        open_tile_draw[k] = 0;
+        open_tile_prim[k] = 40 + offset;
+      end
+      waited = 0;
+      while (waited < 200 && (accepted_quads[0] == quads_before[0] || accepted_quads[1] == quads_before[1] ||
+                              accepted_quads[2] == quads_before[2] || accepted_quads[3] == quads_before[3])) begin
+        @(posedge clk);
+        waited++;
+      end
+      check("timeout", waited < 200, "lone quads not accepted before the reset");
+      clk_cycles(offset);
+      core_reset(fractions[offset % 5], 4, 0, 0);
+      clk_cycles(8);
+      for (int k = 0; k < 4; k++) begin
+        read_counter(k, 4, value);
+        check("counters", value == 0, $sformatf("slice %0d counts %0d timeouts after a reset %0d cycles after its lone quad",
+                                                 k, value, offset));
+      end
+    end
+    set_timeout(12);
+    drain();
+    check_counters();
     apb_expect(ADDR_CREDITS, 32'h2, 32'hf);
     apb_expect(ADDR_DRAW + 12'h4, draw_value[1], 32'h377f);
 
