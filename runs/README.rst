@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one layout run of the base revision. Timing is at SS (0.63 V,
+Each row is one layout run of the base revision, or from final-1 on, of the final revision too. Timing is at SS (0.63 V,
 100 C) with 5% OCV and 35 ps of setup uncertainty. The clocks are ideal up
 to placement, so hold there is only a first look. The routed slice rows
 give sign-off's figures on propagated clocks, with hold at the worst of the
@@ -311,6 +311,15 @@ Synthesis runs are in ``synthesis.rst``.
      - 1 edge over its adjusted capacity, by 0 tracks (top)
      - 0
      - 131,600 (top), 18,142 (slice)
+   * - `release-2 <final_revision.rst>`_
+     - clean ``make -j2 signoff``, commit 3701955, both revisions
+     - all four levels to GDS, whole sign-off, own checks
+     - +24.9 (both tops)
+     - 0.000
+     - +6.8 (both tops)
+     - 1 edge over its adjusted capacity, by 0 tracks (top)
+     - 0
+     - 131,600 (top), 18,142 (slice)
    * - `top-power <top_power.rst>`_
      - committed RTL
      - floorplan
@@ -321,7 +330,7 @@ Synthesis runs are in ``synthesis.rst``.
      - 
      - IR drop 5.9% VDD, 6.2% VSS
 
-Slice-12 and top-13 are the present state of the flow; slice-12 and top-13 use the outline of RTL freeze (slice 166.32 x 109.08 um, top 725.28 x 181.44 um). Slice-4 to slice-6
+Release-2 is the present state of the flow. Slice-12 and later use the outline of RTL freeze (slice 166.32 x 109.08 um, top 725.28 x 181.44 um). Slice-4 to slice-6
 start from the slice-3 database, and their routing runs are in
 ``slice_route.rst``. Slice-7 to slice-9 are built by ``make views-slice``
 from the current RTL, which registers every slice input behind its pin, and

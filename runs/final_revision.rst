@@ -188,3 +188,80 @@ sets, because a fine quad at a coarse rate covers at most two lanes of its
 coarse quad.
 Both hand-offs were written from these layouts (``make handoff``, ``make
 handoff-final``), every SDC reading back on its netlist at each corner.
+
+Release-2: the whole sign-off of both revisions
+-----------------------------------------------
+
+Release-1's final top was still in its LVS, DRC and mutants when that
+revision landed, so it had no verdict. ``make -j2 signoff
+SIGNOFF_FLAGS="--record -j 5"`` ran again from a clean checkout of commit
+3701955 into an empty build folder. That commit changes no sign-off input of
+5f0fbef apart from the final top's layout rule, which now also copies the
+base top's scan chain list. All four final DEFs came out byte for byte as in
+release-1.
+
+The kernel's out-of-memory killer stopped the base top's sign-off after an
+hour (11 GB), while two testbench builds and release-1's final top ran beside
+it. We stopped those and ran ``signoff run signoff/lqp_top.toml --record -j 5``
+and ``make own-checks`` again in the same checkout and build folder. In the
+second run the base top's mutant proof was stopped the same way (yosys at
+15.4 GB). A mutants-only run of the base top with the memory to itself
+(release-2-mutants, ``--only mutants``) finished its proof synthesis at a
+17.4 GB peak. It replaced no survivor: 5 and 19 differ at the proof's cut
+points, and 9, 28 and 29 were undecided within its 20 s limit a mutant. That
+was the third attempt on these survivors, and they stay in
+``signoff/pending``.
+
+.. code-block:: text
+
+   SIGNOFF OPEN lqp_slice (not signed off): 27 passed; open: goals
+   SIGNOFF OPEN lqp_slice-final (not signed off): 28 passed; open: goals
+   SIGNOFF OPEN lqp_top (not signed off): 25 passed; open: mutants, ir, levels, goals
+   SIGNOFF OPEN lqp_top-final (not signed off): 26 passed; open: mutants, ir, levels, goals
+
+The final top passed frozen (ports, pins, pin order, outline and logic: 1
+cell added, 2 nets routed again), LVS, DRC, equivalence, slack, clocks and
+the function group. Its open items are the base top's: the same five
+mutants, the drop on its tool row and the slice's `width_um` goal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base
+     - final
+   * - slice setup / hold (ps)
+     - +3.4 / +0.8
+     - +2.7 / +2.0
+   * - top setup / hold (ps)
+     - +24.9 / +6.8
+     - +24.9 / +6.8
+   * - port skew, clock slew (ps)
+     - 38.0, 33.5
+     - 38.0, 33.5
+   * - flat setup at SS / hold at FF (ps)
+     - +7.9 / +6.7
+     - +13.9 / +6.7
+   * - design review R11 pairs, flat setup at SS (ps)
+     - +115.1 and more
+     - +133.1 and more
+   * - top mutants, all / control
+     - 25 of 30 / 95%
+     - 25 of 30 / 95%
+   * - top power, IR drop VDD / VSS (tool row)
+     - 394.5 mW, 5.72% / 5.62%
+     - 365.5 mW, 5.28% / 5.19%
+
+The own checks of both revisions passed but for the IR split, which reads
+sign-off's drop at the top: the frozen comparisons, flat timing, the layout
+and target checks, the scan shift of all 29 slice and 138 top chains, and
+the four-state reset simulations of every netlist. Each bad input failed as
+it should.
+
+Release-2 ran the testbench of its commit. The control draw's survivor in
+the base top was again 103 (104 in the final top), the timeout event
+register left out of reset. The reset run now also resets the core in each
+of the 32 cycles after a lone quad in every slice and reads the timeout
+counters (commit c03d260). With that register left out of reset in a copy of
+the RTL, the reset run fails at offsets 13 and 15, while the base and final
+trees pass it. Sign-off has not yet judged mutant 103 with this bench.
