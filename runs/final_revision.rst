@@ -263,5 +263,12 @@ the base top was again 103 (104 in the final top), the timeout event
 register left out of reset. The reset run now also resets the core in each
 of the 32 cycles after a lone quad in every slice and reads the timeout
 counters (commit c03d260). With that register left out of reset in a copy of
-the RTL, the reset run fails at offsets 13 and 15, while the base and final
-trees pass it. Sign-off has not yet judged mutant 103 with this bench.
+the RTL, the reset run fails at offsets 13 and 15, and at 14 and 15 with
+sign-off's own simulator arguments (``+verilator+seed+1``), while the base and
+final trees pass it. Sign-off's mutant run still lets 103 survive, though. In
+the CI dry run on commit 3127a02 the top's mutants were 25 of 30 with 103
+the only control survivor, and sign-off's mutant binary, run by hand with
+``+signoff_mutant=103`` and the reset run's arguments, passes all 538 counter
+checks. Both builds read the same RTL, so the difference lies in how sign-off
+builds the mutated design, and we have not found it. The weakness stays
+listed.

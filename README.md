@@ -52,7 +52,7 @@ Open (each with its figure in `signoff/pending`):
 - The locked goal `width_um` names a figure that sign-off does not measure (it reports `die_width_um`, which matches the outline), so no level can give SIGNOFF PASS, and each top's levels check is open with its slice. The lock needs the goal renamed. This is a limit that misstates the requirements, and the project cannot change it.
 - Sign-off's static drop at the tops reads 5.72% VDD, 5.62% VSS against 2.5% (final top 5.28% and 5.19%). Sign-off feeds each slice's current into the middle of its full-width M6 pin shapes; with the pins described in pieces the same layout reads 1.00%. The row is a `tool:` row, tried again with sign-off 1.6d, and our own grid analysis (`make power-top`, 1.54%) stands in. Our IR split checks of both revisions read sign-off's figure, so they fail too.
 - The tops' mutants: 25 of 30 against a bar of 26 at both tops, which share RTL and bench. None of the five survivors has a port sequence for which the specification gives an outcome, and sign-off's own proof, run with the memory to itself, replaced none of them (release-2-mutants). The row lists the three attempts.
-- Control mutant 103 (a slice's timeout event register left out of reset) survived in release-2 as in earlier runs, because no run had a timeout event in the cycle before a core reset. The reset run now has one (commit c03d260, after the release) and fails on that mutant in our simulator; sign-off's judgement of it with this testbench is in `runs/final_revision.rst`.
+- Control mutant 103 (a slice's timeout event register left out of reset) survived in release-2 as in earlier runs, because no run had a timeout event in the cycle before a core reset. The reset run now has one (commit c03d260, after the release) and fails on that mutant when we build the RTL with the register left out of reset. Sign-off's own mutant build still passes that run with mutant 103 in the CI dry run on 3127a02, and we have not found why. It stays a listed weakness of the testbench (`runs/final_revision.rst`, Release-2).
 
 ## Documents
 
