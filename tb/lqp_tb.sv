@@ -1232,8 +1232,10 @@ module lqp_tb;
 
     // rst_n alone in each cycle around the timeout of a lone warp in every slice
     // In one of these the timeout is the last event before the reset, and the timeout
-    // counter must still read 0 afterwards.
+    // counter must still read 0 afterwards. The four lone quads share one rasterizer word,
+    // so that each offset puts the reset one cycle later after every slice's timeout.
     set_timeout(1);
+    word_mode = WORDS_ONE_PER_SLICE;
     for (int offset = 0; offset < 32; offset++) begin
       longint quads_before [4];
       int waited;
@@ -1267,6 +1269,7 @@ module lqp_tb;
       end
     end
     set_timeout(12);
+    word_mode = WORDS_RANDOM;
     drain();
     check_counters();
     apb_expect(ADDR_CREDITS, 32'h2, 32'hf);
