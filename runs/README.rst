@@ -320,6 +320,24 @@ Synthesis runs are in ``synthesis.rst``.
      - 1 edge over its adjusted capacity, by 0 tracks (top)
      - 0
      - 131,600 (top), 18,142 (slice)
+   * - `top-20 <final_revision.rst>`_
+     - release-2's base top, commit 3701955
+     - sign-off's ir alone, tried again
+     - 
+     - 
+     - 
+     - 
+     - 
+     - IR drop 5.72% VDD, 5.62% VSS (tool row)
+   * - `top-21 <final_revision.rst>`_
+     - release-2's final top, commit 3701955
+     - sign-off's ir alone, tried again
+     - 
+     - 
+     - 
+     - 
+     - 
+     - IR drop 5.28% VDD, 5.19% VSS (tool row)
    * - `top-power <top_power.rst>`_
      - committed RTL
      - floorplan

@@ -271,4 +271,71 @@ the only control survivor, and sign-off's mutant binary, run by hand with
 ``+signoff_mutant=103`` and the reset run's arguments, passes all 538 counter
 checks. Both builds read the same RTL, so the difference lies in how sign-off
 builds the mutated design, and we have not found it. The weakness stays
-listed.
+listed. (The cause was found after the release, in the timeout sweep's words;
+see the next section.)
+
+After release 1.0: control mutant 103 caught, the IR rows tried again
+--------------------------------------------------------------------
+
+We rebuilt sign-off's mutant bench of the base top (its ``mutated.v`` from
+the CI dry run on 05551ce) with a print of slice 2's timeout event, its held
+event register and the slice reset at every edge. With mutant 103 the held
+register does skip the reset, but it only shows when the slice's reset comes
+in the edge right after the event. In the timeout sweep, slice 2's reset
+came 0, 2, 2, 5, 5, ... cycles after its event and never 1. The sweep counted
+its offset from the last of the four lone quads to be accepted, and with
+random words (``WORDS_RANDOM`` at 90%) the four quads went in over several
+words, so each slice's distance from its own event moved by up to three cycles
+between offsets. Our RTL build happened to hit distance 1 at offsets 13 and
+15. We did not trace why the two builds' words came out differently. The power-on counter check missed it too,
+because the reset synchronizer started at 1 in that run and the register
+took a 0 before the reset arrived.
+
+The fix puts the four lone quads into one rasterizer word
+(``WORDS_ONE_PER_SLICE``) for the sweep only (commit 5d441c2). The rebuilt
+binary then put slice 2's reset 0, 1, 2, 3, ... cycles after its event and
+failed on 103 at offset 15; with no mutant it passed.
+
+.. code-block:: text
+
+   ERROR cycle 99216 [counters] slice 2 counts 1 timeouts after a reset 15 cycles after its lone quad
+   SUMMARY counters          538 checks, 1 errors
+   BENCH FAIL
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - base top, all / control
+     - final top, all / control
+     - final slice, all / control
+   * - release-2 (commit 3701955)
+     - 25 of 30 / 19 of 20 (103 survives)
+     - 25 of 30 / 19 of 20 (104 survives)
+     - 27 of 30 / 19 of 20
+   * - commit 5d441c2
+     - 25 of 30 / 20 of 20 (CI dry run)
+     - 25 of 30 / 20 of 20 (``--only lock,design,bench,coverage,mutants``)
+     - 27 of 30 / 19 of 20 (the same)
+
+The survivors of the all draw are unchanged (5, 9, 19, 28 and 29 at both
+tops), and so is the final slice's control survivor 94. Bench and coverage
+passed at all three levels. The base slice passed its mutants in the same CI
+dry run. The layouts do not depend on the bench, and no layout was rebuilt.
+
+Sign-off's notes asked for tool rows to be tried again. Top-20 is
+``signoff run signoff/lqp_top.toml --only ir`` on release-2's base top
+(sign-off 1.6d, 1198 s), and top-21 is the same for the final top (1889 s).
+Both read the same drops as release-2, so the rows stay tool rows:
+
+.. code-block:: text
+
+   top-20, lqp_top:
+   OPEN  ir           0 of 2 items passed, 1198 s
+           fail drop/VDD: 5.7186 % (at most 2.5), 40 mV at u_slice0 (95.16, 75.417)
+           fail drop/VSS: 5.6227 % (at most 2.5), 39.4 mV at u_slice3 (630.12, 75.033)
+
+   top-21, lqp_top-final:
+   OPEN  ir           0 of 2 items passed, 1889 s
+           fail drop/VDD: 5.2809 % (at most 2.5), 37 mV at u_slice0 (95.16, 75.417)
+           fail drop/VSS: 5.1896 % (at most 2.5), 36.3 mV at u_slice3 (630.12, 75.033)

@@ -263,7 +263,10 @@ four-state simulator, with that register left out of reset in a copy of the
 RTL, the power-on reads fail on its unknown value. Sign-off's simulator starts
 the register at 0, though, and 103 survived again in release-1, because no
 run has a timeout event in the cycle before a core reset. It stays listed as
-a weakness of the bench.
+a weakness of the bench. (A later probe of sign-off's mutant build showed the
+register starting at a random value and loading a 0 before the reset
+synchronizer asserted. Commit 5d441c2 closes the gap; see the final
+revision's record, After release 1.0.)
 
 The own checks passed but for the IR split, which reads sign-off's drop at
 the top: flat timing met at SS and FF in both modes, every chain shifted, no
