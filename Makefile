@@ -155,8 +155,12 @@ SIGNOFF_FLAGS ?=
 signoff-slice: $(SLICE_NETLIST) $(SLICE_LAYOUT)/final.def $(SLICE_LAYOUT)/final.gds
 	signoff run signoff/lqp_slice.toml $(SIGNOFF_FLAGS)
 
+# The two revisions' top runs take turns on one lock, because side by side their proofs and
+# layout checks need more memory than the machine has.
+TOP_SIGNOFF_LOCK = flock $(BUILD)/top-signoff.lock
+
 signoff-top: signoff-slice $(TOP_NETLIST) $(TOP_LAYOUT)/final.def $(TOP_LAYOUT)/final.gds
-	signoff run signoff/lqp_top.toml $(SIGNOFF_FLAGS); status=$$?; \
+	$(TOP_SIGNOFF_LOCK) signoff run signoff/lqp_top.toml $(SIGNOFF_FLAGS); status=$$?; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 

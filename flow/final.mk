@@ -139,7 +139,7 @@ signoff-final-slice: $(FINAL_NETLIST) $(FINAL_LAYOUT)/final.def $(FINAL_LAYOUT)/
 	signoff run signoff/lqp_slice-final.toml $(SIGNOFF_FLAGS)
 
 signoff-final-top: signoff-final-slice $(TOP_NETLIST) $(FINAL_TOP_LAYOUT)/final.def
-	signoff run signoff/lqp_top-final.toml $(SIGNOFF_FLAGS); status=$$?; \
+	$(TOP_SIGNOFF_LOCK) signoff run signoff/lqp_top-final.toml $(SIGNOFF_FLAGS); status=$$?; \
 	$(MAKE) own-checks-final || status=1; \
 	exit $$status
 
