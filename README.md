@@ -70,7 +70,7 @@ Open (each with its figure in `signoff/pending`):
 
 ## Building and testing
 
-The project needs the installed synthesis, place-and-route, simulation and equivalence tools (see `tools/README.rst`), OpenROAD and KLayout for pictures and the GDS merge, Verilator for the testbench, the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, and the sign-off command `signoff`, which judges every level. Only a `signoff` verdict of SIGNOFF PASS counts as signed off.
+The project needs the installed synthesis, place-and-route, simulation and equivalence tools (see `tools/README.rst`), OpenROAD and KLayout for pictures and the GDS merge, Verilator for the testbench, the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, the sign-off command `signoff`, which judges every level, and `flock` from util-linux. Only a `signoff` verdict of SIGNOFF PASS counts as signed off.
 
 The test command is `make check`. It runs, side by side, the sign-off command's lock, design, bench, coverage and mutant checks on each level, and the slice from synthesis through global placement with the equivalence of its netlists, its supply connections, the floorplan and scan check, and the early sign-off of both levels' constraints. The top's synthesis reads the routed slice's slow view, so the chain also takes the slice through routing to its views. CI runs it through `.ci/run`, which first installs the Debian packages it needs.
 
@@ -84,7 +84,7 @@ The test command is `make check`. It runs, side by side, the sign-off command's 
 | `make views-slice` | the slice through clock tree, routing, ECO, GDS and a timing view for each corner |
 | `make check-floorplan` | the floorplan and scan check of both levels |
 | `make early` | sign-off of the constraints before routing |
-| `make signoff` | both revisions: each level from synthesis to GDS (the final revision as an ECO on the base's databases), the whole sign-off of each slice, then each top, then the own checks (`-j2` runs the revisions side by side, `SIGNOFF_FLAGS=--record` records the figures) |
+| `make signoff` | both revisions: each level from synthesis to GDS (the final revision as an ECO on the base's databases), the whole sign-off of each slice, then each top, then the own checks (`-j2` runs the revisions side by side, with the two tops' sign-offs taking turns on a lock, and `SIGNOFF_FLAGS=--record` records the figures) |
 | `make layout-final-slice`, `make layout-final-top`, `make signoff-final` | the final revision's layouts and sign-off alone |
 | `make check-frozen-final`, `make check-frozen-final-top` | the final revision's outline, pins, grid and macros against the base's |
 | `make flat-timing`, `make check-targets` | flat timing across the levels, and the own target checks |
