@@ -338,6 +338,15 @@ Synthesis runs are in ``synthesis.rst``.
      - 
      - 
      - IR drop 5.28% VDD, 5.19% VSS (tool row)
+   * - `release-3 <final_revision.rst>`_
+     - clean ``make -j2 signoff``, commit 6a07e5b, both revisions
+     - all four levels to GDS; whole sign-off of the slices and the base top, the final top's unfinished at landing
+     - +24.9 (both tops)
+     - 0.000
+     - +6.8 (both tops)
+     - 1 edge over its adjusted capacity, by 0 tracks (top)
+     - 0
+     - 131,600 (top), 18,142 (slice)
    * - `top-power <top_power.rst>`_
      - committed RTL
      - floorplan

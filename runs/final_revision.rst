@@ -339,3 +339,68 @@ Both read the same drops as release-2, so the rows stay tool rows:
    OPEN  ir           0 of 2 items passed, 1889 s
            fail drop/VDD: 5.2809 % (at most 2.5), 37 mV at u_slice0 (95.16, 75.417)
            fail drop/VSS: 5.1896 % (at most 2.5), 36.3 mV at u_slice3 (630.12, 75.033)
+
+Release-3: the whole sign-off with the one-word timeout sweep
+-------------------------------------------------------------
+
+Release-3 is ``make -j2 signoff SIGNOFF_FLAGS="--record -j 5"`` from a clean
+checkout of commit 6a07e5b into an empty build folder. It is the first whole
+run with the timeout sweep's one-word step (commit 5d441c2). Commit 6a07e5b
+also makes the two tops' sign-offs take turns on a lock, because release-2
+lost its base top run to the out-of-memory killer with both tops running.
+The layouts and the slices' runs still overlap. Used memory peaked at 39.9 GB
+with the base top's and the final slice's sign-offs side by side, so the two
+tops together would not have fitted. No run was stopped by the kernel. The run started
+at 16:11 UTC. The base top's sign-off took 1 h 52 min, and the final top's,
+which waited for it on the lock, was still in its mutant and DRC checks when this record was written, 2 h 17 min after it started. A CI dry run of the same commit shared the machine for
+its first 25 minutes (11 passed).
+
+Every DEF and netlist came out byte for byte as in release-2. The GDS files
+differ only in their time stamps, and KLayout's stream compare (``strmcmp``)
+found each level's GDS equal to release-2's. The three finished sign-offs gave
+release-2's figures but for the testbench's run time and the base top's control mutants:
+
+.. code-block:: text
+
+   SIGNOFF OPEN lqp_slice (not signed off): 27 passed; open: goals
+   SIGNOFF OPEN lqp_slice-final (not signed off): 28 passed; open: goals
+   SIGNOFF OPEN lqp_top (not signed off): 25 passed; open: mutants, ir, levels, goals
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release-2
+     - release-3
+   * - base top mutants, all / control
+     - 25 of 30 / 95% (103 survives)
+     - 25 of 30 / 100%
+   * - final top mutants, all / control
+     - 25 of 30 / 95% (104 survives)
+     - not finished when this record was written
+   * - slice mutants, all / control, base and final
+     - 90% / 90% and 90% / 95%
+     - the same
+   * - top IR drop VDD / VSS (tool row), base and final
+     - 5.72% / 5.62% and 5.28% / 5.19%
+     - the same, 5.72% / 5.62% and 5.28% / 5.19%
+
+The survivors of the all draw in the base top are again 5, 9, 19, 28 and 29.
+Sign-off's proof did not try them, because its synthesis had not finished
+after 15 minutes, as in release-1, so release-2-mutants stays the proof
+attempt on record. The IR rows read the same drops as before with sign-off
+1.6d and stay tool rows. The final top had passed every other check that it
+had reached, 25 of them, when this record was written.
+
+The own checks of both revisions gave release-2's results. Flat timing met
+with setup +7.9 ps at SS and hold +6.7 ps at FF in the base (+13.9 and +6.7 in
+the final revision, whose R11 pairs kept +133.1 ps and more), all 29 slice
+and 138 top chains shifted, the four-state reset simulations passed on every
+netlist, and each bad input failed as it should. In the base only the IR
+split failed, since it reads sign-off's drop at the top (6.07% VDD and 5.96%
+VSS). The final revision's own checks come at the end of the make target,
+after its top's sign-off. To land the record in time we ran them from the
+same checkout and build folder while that sign-off was still going (the
+frozen comparisons, the final slice's layout check, flat timing, scan shift
+and the reset simulations, all passed), but not its target check, which
+reads the final top's report. The make target's own run of them had not started when this record was written.

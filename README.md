@@ -4,7 +4,7 @@ Ludwigite-QP is the variable-rate shading quad packer of a mobile GPU's pixel fr
 
 ![The routed top: four slices in a row along the south edge, the rate SRAMs and top logic in the north strip](doc/pictures/top_routed.png)
 
-**Release 1.0: not signed off.** Release 1.0 is the tag `v1.0` on commit 3701955. One `make -j2 signoff` from a clean checkout of that commit into an empty build folder (run release-2) built both revisions from synthesis to GDS and signed off all four levels with the own checks. The base top's sign-off was stopped by the out-of-memory killer while other jobs ran beside it, and was run again with its own checks in the same checkout and build folder. All four levels came out SIGNOFF OPEN, so nothing is signed off. Each open item is listed in `signoff/pending` with its figure and cause: the locked goal `width_um`, which names a figure that sign-off does not measure (all four levels, and the tops' levels check with it), sign-off's static IR drop at the tops (a tool row, with our own grid analysis in its place) and the IR split that reads it, and the tops' mutants, 25 of 30 against a bar of 26, after three attempts. Commits after 3701955 change documents, run records and the open rows, and add a testbench step that catches a control mutant (see below); the layouts and the figures below do not depend on them. An earlier candidate, release-1 on 5f0fbef, gave the same figures but did not finish the final top's sign-off.
+**Release 1.0: not signed off.** Release 1.0 is the tag `v1.0` on commit 3701955. One `make -j2 signoff` from a clean checkout of that commit into an empty build folder (run release-2) built both revisions from synthesis to GDS and signed off all four levels with the own checks. The base top's sign-off was stopped by the out-of-memory killer while other jobs ran beside it, and was run again with its own checks in the same checkout and build folder. All four levels came out SIGNOFF OPEN, so nothing is signed off. Each open item is listed in `signoff/pending` with its figure and cause: the locked goal `width_um`, which names a figure that sign-off does not measure (all four levels, and the tops' levels check with it), sign-off's static IR drop at the tops (a tool row, with our own grid analysis in its place) and the IR split that reads it, and the tops' mutants, 25 of 30 against a bar of 26, after three attempts. Commits after 3701955 change documents, run records and the open rows, and add a testbench step that catches a control mutant (see below); the layouts and the figures below do not depend on them. An earlier candidate, release-1 on 5f0fbef, gave the same figures but did not finish the final top's sign-off. A later whole run, release-3 on commit 6a07e5b, repeated release 1.0's layouts and figures at both slices and the base top with the control mutants caught, but its final top's sign-off was still in its mutant and DRC checks when this README was written (`runs/final_revision.rst`), so the release stays on 3701955.
 
 The final revision adds the cross-primitive quad merge (interface specification, section Cross-primitive merge) in the base revision's outline, pins, grid and SRAM placement, as an ECO on the base revision's databases.
 
@@ -45,13 +45,13 @@ Closed:
 - The specification, the design plan and its review, the whole RTL with its testbench, and the workload at 1,000 quads per 1,000 cycles.
 - The base revision at both levels through GDS, with every sign-off check passed but the open rows below. The top's input-stage clock, its grid, the listing items, the test-control slew and the own checks are closed (`runs/top_closure.rst`).
 - The final revision: the merge specified and reviewed (design review F1 to F3), the RTL and testbench patches in `eco/final`, the slice laid out in the base floorplan and the top as an ECO on the base top, both signed off on every check but the open rows below, with outline, pins, grid and SRAM placement equal to the base (`runs/final_revision.rst`).
-- Control mutant 103 (a slice's timeout event register left out of reset, 104 in the final top) survived release-2. The reset run's timeout sweep spread its four lone quads over random words, so a slice could miss the reset in the cycle after its timeout. Commit 5d441c2 sends them in one word, and sign-off's mutant runs on that commit catch 103 and 104: the control draw is 20 of 20 at both tops (CI dry run and a function-only run of the final revision, `runs/final_revision.rst`). The all draw is unchanged.
+- Control mutant 103 (a slice's timeout event register left out of reset, 104 in the final top) survived release-2. The reset run's timeout sweep spread its four lone quads over random words, so a slice could miss the reset in the cycle after its timeout. Commit 5d441c2 sends them in one word, and sign-off's mutant runs on that commit catch 103 and 104: the control draw is 20 of 20 at both tops (CI dry run and a function-only run of the final revision, `runs/final_revision.rst`), and release-3 caught 103 in the base top's whole sign-off. The all draw is unchanged.
 - The hand-off targets of both revisions (`make handoff`, `make handoff-final`), the integration notes (`doc/integration.rst`) and the revision notes from release-2 (`doc/revision_base.rst`, `doc/revision_final.rst`).
 
 Open (each with its figure in `signoff/pending`):
 
 - The locked goal `width_um` names a figure that sign-off does not measure (it reports `die_width_um`, which matches the outline), so no level can give SIGNOFF PASS, and each top's levels check is open with its slice. The lock needs the goal renamed. This is a limit that misstates the requirements, and the project cannot change it.
-- Sign-off's static drop at the tops reads 5.72% VDD, 5.62% VSS against 2.5% (final top 5.28% and 5.19%). Sign-off feeds each slice's current into the middle of its full-width M6 pin shapes; with the pins described in pieces the same layout reads 1.00%. The row is a `tool:` row, tried again with sign-off 1.6d in release-2 and in ir-only runs of both tops (top-20, top-21), and our own grid analysis (`make power-top`, 1.54%) stands in. Our IR split checks of both revisions read sign-off's figure, so they fail too.
+- Sign-off's static drop at the tops reads 5.72% VDD, 5.62% VSS against 2.5% (final top 5.28% and 5.19%). Sign-off feeds each slice's current into the middle of its full-width M6 pin shapes; with the pins described in pieces the same layout reads 1.00%. The row is a `tool:` row, tried again with sign-off 1.6d in release-2, in ir-only runs of both tops (top-20, top-21) and in release-3, and our own grid analysis (`make power-top`, 1.54%) stands in. Our IR split checks of both revisions read sign-off's figure, so they fail too.
 - The tops' mutants: 25 of 30 against a bar of 26 at both tops, which share RTL and bench. None of the five survivors has a port sequence for which the specification gives an outcome, and sign-off's own proof, run with the memory to itself, replaced none of them (release-2-mutants). The row lists the three attempts.
 
 ## Documents
