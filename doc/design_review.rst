@@ -97,7 +97,7 @@ First review
      - Chains = flops/250, rounded up.
      - chain check on the routed slice of each revision: 29 chains, longest
        247 flops, with 7,141 flops in the base and 7,150 in the final
-       revision (release-3)
+       revision (release-4)
    * - R11
      - The port budgets across the slice boundary leave no room for OCV.
      - minor
@@ -173,7 +173,7 @@ Second review
      - The other primitives' lanes leave alone and the arriving primitive
        keeps its lanes (design plan, section Final revision).
      - final revision's bench, ``merge_split`` and ``merge_held`` inside
-       ``test=merge_all``; pass in release-3
+       ``test=merge_all``; pass in release-4
    * - S5
      - Three primitives meet in one coarse quad, and the frozen beat can name
        only two.
@@ -225,7 +225,7 @@ in the documents, and the last column names the test that covers it.
        say that an entry merged earlier still leaves with all its primitives.
      - final revision's bench, ``merge_toggle`` (``MERGE_EN`` cleared by a
        ``CTRL`` write) and ``merge_reset`` (``presetn`` alone while merged
-       entries are open) inside ``test=merge_all``; pass in release-3
+       entries are open) inside ``test=merge_all``; pass in release-4
    * - F2
      - The second example of Cross-primitive merge. Primitive 5 holds lanes
        0 and 1, primitive 6 holds lane 2, and a fine quad of primitive 6
@@ -245,7 +245,7 @@ in the documents, and the last column names the test that covers it.
        helper lanes on an add or a merge.
      - final revision's bench, ``merge_split`` and the model's check of the
        specification's examples, with the check that each covered sample is
-       dispatched once; pass in release-3
+       dispatched once; pass in release-4
    * - F3
      - The design plan sets each level's chain count to its flop count over
        250, rounded up, and freezes the slice's scan pins at 29 chains
@@ -261,4 +261,4 @@ in the documents, and the last column names the test that covers it.
        29 chains at 300 flops or fewer each (at most 8,700 flops), and give
        the final revision's expected flop count in Sizing.
      - chain check on the routed final slice: 29 chains, longest 247 flops,
-       7,150 flops; passes in release-3
+       7,150 flops; passes in release-4

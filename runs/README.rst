@@ -347,6 +347,15 @@ Synthesis runs are in ``synthesis.rst``.
      - 1 edge over its adjusted capacity, by 0 tracks (top)
      - 0
      - 131,600 (top), 18,142 (slice)
+   * - `release-4 <final_revision.rst>`_
+     - clean ``make -j2 signoff``, commit 60cd13d (release 1.0.1), both revisions
+     - all four levels to GDS, whole sign-off, own checks, in one go
+     - +24.9 (both tops)
+     - 0.000
+     - +6.8 (both tops)
+     - 1 edge over its adjusted capacity, by 0 tracks (top)
+     - 0
+     - 131,600 (top), 18,142 (slice)
    * - `top-power <top_power.rst>`_
      - committed RTL
      - floorplan
@@ -357,7 +366,7 @@ Synthesis runs are in ``synthesis.rst``.
      - 
      - IR drop 5.9% VDD, 6.2% VSS
 
-Release-2 is the present state of the flow. Slice-12 and later use the outline of RTL freeze (slice 166.32 x 109.08 um, top 725.28 x 181.44 um). Slice-4 to slice-6
+Release-4 (release 1.0.1) is the present state of the flow; its layouts are release-2's. Slice-12 and later use the outline of RTL freeze (slice 166.32 x 109.08 um, top 725.28 x 181.44 um). Slice-4 to slice-6
 start from the slice-3 database, and their routing runs are in
 ``slice_route.rst``. Slice-7 to slice-9 are built by ``make views-slice``
 from the current RTL, which registers every slice input behind its pin, and

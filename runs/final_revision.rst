@@ -404,3 +404,62 @@ same checkout and build folder while that sign-off was still going (the
 frozen comparisons, the final slice's layout check, flat timing, scan shift
 and the reset simulations, all passed), but not its target check, which
 reads the final top's report. The make target's own run of them had not started when this record was written.
+
+Release-4: release 1.0.1
+------------------------
+
+Release-4 is ``make -j2 signoff SIGNOFF_FLAGS="--record -j 5"`` from a clean
+checkout of commit 60cd13d into an empty build folder, started at 21:38 UTC
+with the machine to itself. It is the first whole run that finished every
+level's sign-off and both revisions' own checks in one go. The slices' runs
+overlapped the layouts and each other. The base top's sign-off ran from 22:22
+to 00:07, and the final top's, which waited for it on the lock, from 00:07 to
+03:06 (2 h 59 min). Used memory peaked at 39 GB, with the base top's and the final
+slice's sign-offs side by side. No run was stopped by the kernel, and
+``runs/signoff.csv`` came out unchanged.
+
+Every DEF and netlist came out byte for byte as in release-2, and KLayout's
+stream compare (``strmcmp``) found each level's GDS equal to release-2's. Of
+the figures that sign-off reports (96 to 114 a level), only the testbench's run
+time and the tops' control mutants differ from release-2:
+
+.. code-block:: text
+
+   SIGNOFF OPEN lqp_slice (not signed off): 27 passed; open: goals
+   SIGNOFF OPEN lqp_slice-final (not signed off): 28 passed; open: goals
+   SIGNOFF OPEN lqp_top (not signed off): 25 passed; open: mutants, ir, levels, goals
+   SIGNOFF OPEN lqp_top-final (not signed off): 26 passed; open: mutants, ir, levels, goals
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release-2
+     - release-4
+   * - base top mutants, all / control
+     - 25 of 30 / 95% (103 survives)
+     - 25 of 30 / 100%
+   * - final top mutants, all / control
+     - 25 of 30 / 95% (104 survives)
+     - 25 of 30 / 100%
+   * - slice mutants, all / control, base and final
+     - 90% / 90% and 90% / 95%
+     - the same
+   * - top IR drop VDD / VSS (tool row), base and final
+     - 5.72% / 5.62% and 5.28% / 5.19%
+     - the same
+
+The survivors of the all draw are again 5, 9, 19, 28 and 29 at both tops.
+Sign-off's proof ran to its end inside the whole runs for the first time: its synthesis took 885 s at the base top and 805 s at the final top, at peaks of 17.4 and 17.7 GB, where in release-1 and release-3 it had not finished after 15 minutes. It replaced none of the survivors: 5 differs, and 9, 19, 28 and 29 were undecided when its limit of 20 s of processor time a mutant ended them, as in release-2-mutants. The IR rows read the same drops with sign-off 1.6d and stay tool rows.
+
+The own checks of both revisions ran at the end of the make target and gave
+release-2's results: flat timing met with setup +7.9 ps at SS and hold +6.7 ps
+at FF in the base (+13.9 and +6.7 in the final revision, whose R11 pairs kept
++133.1 ps and more), all 29 slice and 138 top chains shifted, the four-state
+reset simulations passed on every netlist, each bad input failed as it
+should, and the frozen comparisons of the final revision passed. At each
+revision only the IR split failed, since it reads sign-off's drop at the top
+(6.07% VDD and 5.96% VSS in the base, 5.63% VDD and 5.53% VSS in the final revision).
+So make ended with exit 2, from those two checks alone. The revision notes (``doc/revision_base.rst``, ``doc/revision_final.rst``)
+were generated again from this run by ``make notes-base`` and
+``make notes-final``; only their run name and commit changed.
