@@ -356,6 +356,24 @@ Synthesis runs are in ``synthesis.rst``.
      - 1 edge over its adjusted capacity, by 0 tracks (top)
      - 0
      - 131,600 (top), 18,142 (slice)
+   * - `top-22 <final_revision.rst>`_
+     - release-4's base top, commit 60cd13d
+     - sign-off's ir alone, tried again
+     - 
+     - 
+     - 
+     - 
+     - 
+     - IR drop 5.72% VDD, 5.62% VSS (tool row)
+   * - `top-23 <final_revision.rst>`_
+     - release-4's final top, commit 60cd13d
+     - sign-off's ir alone, tried again
+     - 
+     - 
+     - 
+     - 
+     - 
+     - IR drop 5.28% VDD, 5.19% VSS (tool row)
    * - `top-power <top_power.rst>`_
      - committed RTL
      - floorplan

@@ -463,3 +463,36 @@ revision only the IR split failed, since it reads sign-off's drop at the top
 So make ended with exit 2, from those two checks alone. The revision notes (``doc/revision_base.rst``, ``doc/revision_final.rst``)
 were generated again from this run by ``make notes-base`` and
 ``make notes-final``; only their run name and commit changed.
+
+Top-22 and top-23: the IR rows tried again on release-4's layouts
+------------------------------------------------------------------
+
+Sign-off's notes ask for every tool row to be tried again. Top-22 is
+``signoff run signoff/lqp_top.toml --only ir`` on release-4's base top
+(commit 60cd13d, sign-off 1.6d, 1080 s), and top-23 is the same for the final
+top (1857 s), each into a folder of its own, the two side by side. Both read
+release-4's drops to the last digit, so the rows stay tool rows and our own grid
+analysis (``make power-top``) still stands in:
+
+.. code-block:: text
+
+   top-22, lqp_top:
+   OPEN  ir           0 of 2 items passed, 1080 s
+           fail drop/VDD: 5.7186 % (at most 2.5), 40 mV at u_slice0 (95.16, 75.417)
+           fail drop/VSS: 5.6227 % (at most 2.5), 39.4 mV at u_slice3 (630.12, 75.033)
+
+   top-23, lqp_top-final:
+   OPEN  ir           0 of 2 items passed, 1857 s
+           fail drop/VDD: 5.2809 % (at most 2.5), 37 mV at u_slice0 (95.16, 75.417)
+           fail drop/VSS: 5.1896 % (at most 2.5), 36.3 mV at u_slice3 (630.12, 75.033)
+
+The same notes warn that a block's timing views written in one session with
+several corners loaded give the fast view the slow corner's clock-to-output,
+which hides hold misses at the top. The slice's views are written one corner a
+session (``flow/slice/views.tcl``, called once for each corner by the layout
+make files). In release-4's base slice views, the first table entry of each of
+the 410 clock-to-output arcs reads 303.8 to 517.4 ps in the slow view, 221.0 to
+367.3 ps in the typical view and 172.9 to 279.6 ps in the fast view, so the fast
+view carries the fast corner's delays. The final slice's views of release-4
+read 306.4 to 543.1, 222.6 to 378.2 and 175.5 to 284.5 ps. Only the first
+table entry of each arc was read, with a short script that was not committed.
