@@ -374,6 +374,15 @@ Synthesis runs are in ``synthesis.rst``.
      - 
      - 
      - IR drop 5.28% VDD, 5.19% VSS (tool row)
+   * - `top-24 <final_revision.rst>`_
+     - release-4's base top and slices, commit afa98fb with ``test_mode`` also held at 0 in functional comparison (not committed)
+     - whole sign-off of both slices and the base top, a fourth attempt on the mutants
+     - +24.9
+     - 0.000
+     - +6.8
+     - 
+     - 0
+     - mutants 25 of 30, the same survivors
    * - `top-power <top_power.rst>`_
      - committed RTL
      - floorplan

@@ -496,3 +496,49 @@ the 410 clock-to-output arcs reads 303.8 to 517.4 ps in the slow view, 221.0 to
 view carries the fast corner's delays. The final slice's views of release-4
 read 306.4 to 543.1, 222.6 to 378.2 and 175.5 to 284.5 ps. Only the first
 table entry of each arc was read, with a short script that was not committed.
+
+Top-24: a fourth attempt on the tops' surviving mutants
+-------------------------------------------------------
+
+Sign-off's notes on mutants name one more rule: it sets a survivor aside when
+it shows only as a clock gate's test pin rises, provided ``[[inserted]]`` holds
+that input at 0. Survivor 5 (the inverted clock at a queue slot's clock gate in
+``u_slice1``'s partial-quad buffer) shows only with ``test_mode`` at 1, and
+``test_mode`` drives every clock gate's test enable. Survivor 19 (the APB reset
+bypass's inverted ``test_mode`` stuck at 1) changes nothing while ``test_mode``
+is 0. The design plan's ``func`` mode has ``scan_en`` and ``test_mode`` both at
+0, but our configuration held only ``scan_en`` there. So we tried the
+configuration with ``hold = { scan_en = 0, test_mode = 0 }`` in the
+``[[inserted]]`` entry of both levels. The design, the bench and the draw were
+left as they were.
+
+The runs took a checkout of commit afa98fb with that one change to both
+levels' shared settings (not committed) and a copy of release-4's build folder
+(layouts of commit 60cd13d, whose layout inputs equal afa98fb's), without
+``--record``, with sign-off 1.6d. Each top's levels check reads its slice's
+report, so the slices ran first: the base slice with 5 threads from 05:24 to
+06:06 UTC and the final slice beside it to 06:51. Then top-24, the base top's
+whole sign-off with 6 threads, ran from 06:07 to 07:32 (mutants 4,059 s, with the
+proof's synthesis taking 831 s at a 17.4 GB peak).
+
+.. code-block:: text
+
+   SIGNOFF OPEN lqp_slice (not signed off): 28 passed; open: goals
+   SIGNOFF OPEN lqp_slice-final (not signed off): 29 passed; open: goals
+   SIGNOFF OPEN lqp_top (not signed off): 26 passed; open: mutants, ir, levels, goals
+   OPEN  mutants      1 of 2 items passed, 4059 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 1 set aside)
+   PASS  rtl          6 of 6 items passed, 798 s
+           note: compared only with scan_en = 0, test_mode = 0
+
+Every check came out as in release-4 but ``record``, which passes here
+because these runs compared their figures with ``runs/signoff.csv`` instead of
+writing them. Among the figures, only the simulator's run time differs. The all
+draw again has 25 of 30 caught with survivors 5, 9, 19, 28 and 29, and 20 is
+again the one set aside (a RAM address bit). Sign-off neither set 5 aside nor
+proved 19 equal, so the hold gained nothing. It also narrows the comparison of
+the final netlist with the RTL to ``test_mode`` at 0, where it had covered both
+values. So we did not commit it: the configuration stays release-4's, and
+release-4's figures stand. We started the final top's whole sign-off with the
+same change (6 threads, from 06:51). The final top has the base top's RTL and
+bench, so it was not needed for this record.

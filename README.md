@@ -4,7 +4,7 @@ Ludwigite-QP is the variable-rate shading quad packer of a mobile GPU's pixel fr
 
 ![The routed top: four slices in a row along the south edge, the rate SRAMs and top logic in the north strip](doc/pictures/top_routed.png)
 
-**Release 1.0.1: not signed off.** Release 1.0.1 is the tag `v1.0.1` on commit 60cd13d. One `make -j2 signoff SIGNOFF_FLAGS="--record -j 5"` from a clean checkout of that commit into an empty build folder (run release-4) built both revisions from synthesis to GDS, signed off all four levels and ran the own checks of both revisions in one go, with no step run again by hand. All four levels came out SIGNOFF OPEN, so nothing is signed off. Each open item is listed in `signoff/pending` with its figure and cause: the locked goal `width_um`, which names a figure that sign-off does not measure (all four levels, and the tops' levels check with it), sign-off's static IR drop at the tops (a tool row, with our own grid analysis in its place) and the IR split that reads it, and the tops' mutants, 25 of 30 against a bar of 26, after three attempts. Commits after 60cd13d change documents, run records and the open rows only. Release 1.0.1 has the layouts of release 1.0 (the tag `v1.0` on commit 3701955, run release-2) byte for byte and the same figures, with two differences: the testbench step of commit 5d441c2 catches the control mutant that survived release 1.0 at both tops, and the make target has the two tops' sign-offs take turns on a lock, because release 1.0's base top sign-off was stopped by the out-of-memory killer and had to be run again by hand. Release-1 (commit 5f0fbef) and release-3 (commit 6a07e5b) gave the same figures but did not finish the final top's sign-off before their records were written.
+**Release 1.0.1: not signed off.** Release 1.0.1 is the tag `v1.0.1` on commit 60cd13d. One `make -j2 signoff SIGNOFF_FLAGS="--record -j 5"` from a clean checkout of that commit into an empty build folder (run release-4) built both revisions from synthesis to GDS, signed off all four levels and ran the own checks of both revisions in one go, with no step run again by hand. All four levels came out SIGNOFF OPEN, so nothing is signed off. Each open item is listed in `signoff/pending` with its figure and cause: the locked goal `width_um`, which names a figure that sign-off does not measure (all four levels, and the tops' levels check with it), sign-off's static IR drop at the tops (a tool row, with our own grid analysis in its place) and the IR split that reads it, and the tops' mutants, 25 of 30 against a bar of 26, after four attempts. Commits after 60cd13d change documents, run records and the open rows only. Release 1.0.1 has the layouts of release 1.0 (the tag `v1.0` on commit 3701955, run release-2) byte for byte and the same figures, with two differences: the testbench step of commit 5d441c2 catches the control mutant that survived release 1.0 at both tops, and the make target has the two tops' sign-offs take turns on a lock, because release 1.0's base top sign-off was stopped by the out-of-memory killer and had to be run again by hand. Release-1 (commit 5f0fbef) and release-3 (commit 6a07e5b) gave the same figures but did not finish the final top's sign-off before their records were written.
 
 The final revision adds the cross-primitive quad merge (interface specification, section Cross-primitive merge) in the base revision's outline, pins, grid and SRAM placement, as an ECO on the base revision's databases.
 
@@ -36,7 +36,7 @@ Figures are from release-4 on commit 60cd13d (release 1.0.1) unless the last col
 | static IR drop, top | 2.5% | sign-off 5.72% VDD, 5.62% VSS (tool row); our grid analysis 1.54% VDD, 1.53% VSS | sign-off 5.28% VDD, 5.19% VSS with each slice at its own 86.8 mW (tool row, same cause) | release-4, top-15 (`make power-top`) |
 | power | (estimate) | slice 86.7 mW, top 394.5 mW with each slice at 94 mW | slice 86.8 mW, top 365.5 mW with each slice at that power | sign-off, at TT |
 | coverage | 90% of lines and branches | 100% at both levels | 100% at both levels | release-4 |
-| mutants | 85% caught | slice 90%; top 25 of 30 (83%), control 20 of 20 | slice 90%; top 25 of 30 (83%), the same survivors, control 20 of 20 | release-4; the proof attempt release-2-mutants |
+| mutants | 85% caught | slice 90%; top 25 of 30 (83%), control 20 of 20 | slice 90%; top 25 of 30 (83%), the same survivors, control 20 of 20 | release-4; the proof attempt release-2-mutants; top-24 (the same survivors with `test_mode` also held at 0) |
 
 ## What is closed and what is open
 
@@ -52,7 +52,7 @@ Open (each with its figure in `signoff/pending`):
 
 - The locked goal `width_um` names a figure that sign-off does not measure (it reports `die_width_um`, which matches the outline), so no level can give SIGNOFF PASS, and each top's levels check is open with its slice. The lock needs the goal renamed. This is a limit that misstates the requirements, and the project cannot change it.
 - Sign-off's static drop at the tops reads 5.72% VDD, 5.62% VSS against 2.5% (final top 5.28% and 5.19%). Sign-off feeds each slice's current into the middle of its full-width M6 pin shapes; with the pins described in pieces the same layout reads 1.00%. The row is a `tool:` row, tried again with sign-off 1.6d in release-2, in ir-only runs of both tops (top-20, top-21), in release-3, in release-4 and in ir-only runs on release-4's layouts (top-22, top-23), and our own grid analysis (`make power-top`, 1.54%) stands in. Our IR split checks of both revisions read sign-off's figure, so they fail too.
-- The tops' mutants: 25 of 30 against a bar of 26 at both tops, which share RTL and bench. None of the five survivors has a port sequence for which the specification gives an outcome, and sign-off's own proof, run with the memory to itself, replaced none of them (release-2-mutants). The row lists the three attempts.
+- The tops' mutants: 25 of 30 against a bar of 26 at both tops, which share RTL and bench. None of the five survivors has a port sequence for which the specification gives an outcome, and sign-off's own proof, run with the memory to itself, replaced none of them (release-2-mutants). A configuration that also held `test_mode` at 0 in sign-off's functional comparison, as the design plan's `func` mode does, so that sign-off's rule for a survivor that shows only as a clock gate's test pin rises could apply, left the same five (top-24, whole runs on release-4's layouts), and was not kept. The row lists the four attempts.
 
 ## Documents
 
