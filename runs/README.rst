@@ -383,6 +383,15 @@ Synthesis runs are in ``synthesis.rst``.
      - 
      - 0
      - mutants 25 of 30, the same survivors
+   * - `top-25 <final_revision.rst>`_
+     - release-4's final top, the same configuration as top-24 (not committed)
+     - whole sign-off of the final top
+     - +24.9
+     - 0.000
+     - +6.8
+     - 
+     - 0
+     - mutants 25 of 30, the same survivors
    * - `top-power <top_power.rst>`_
      - committed RTL
      - floorplan

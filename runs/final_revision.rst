@@ -497,8 +497,8 @@ view carries the fast corner's delays. The final slice's views of release-4
 read 306.4 to 543.1, 222.6 to 378.2 and 175.5 to 284.5 ps. Only the first
 table entry of each arc was read, with a short script that was not committed.
 
-Top-24: a fourth attempt on the tops' surviving mutants
--------------------------------------------------------
+Top-24 and top-25: a fourth attempt on the tops' surviving mutants
+-------------------------------------------------------------------
 
 Sign-off's notes on mutants name one more rule: it sets a survivor aside when
 it shows only as a clock gate's test pin rises, provided ``[[inserted]]`` holds
@@ -539,6 +539,18 @@ again the one set aside (a RAM address bit). Sign-off neither set 5 aside nor
 proved 19 equal, so the hold gained nothing. It also narrows the comparison of
 the final netlist with the RTL to ``test_mode`` at 0, where it had covered both
 values. So we did not commit it: the configuration stays release-4's, and
-release-4's figures stand. We started the final top's whole sign-off with the
-same change (6 threads, from 06:51). The final top has the base top's RTL and
-bench, so it was not needed for this record.
+release-4's figures stand.
+
+Top-25 is the final top's whole sign-off with the same change, 6 threads, from
+06:51 to 08:56 UTC (mutants 6,483 s), partly beside a CI dry run of commit
+9eb77c1. It came out as release-4's final top, again but for ``record``, with
+the same five survivors and the same 20 set aside:
+
+.. code-block:: text
+
+   SIGNOFF OPEN lqp_top-final (not signed off): 27 passed; open: mutants, ir, levels, goals
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 1 set aside)
+
+Both whole runs also ran the IR rows again: top-24 read 5.7186% VDD and 5.6227%
+VSS, and top-25 read 5.2809% and 5.1896%, release-4's drops to the last digit,
+so those rows stay tool rows.
