@@ -392,6 +392,24 @@ Synthesis runs are in ``synthesis.rst``.
      - 
      - 0
      - mutants 25 of 30, the same survivors
+   * - `top-26 <final_revision.rst>`_
+     - release-4's base top, commit 60cd13d
+     - sign-off's ir alone, tried again
+     - 
+     - 
+     - 
+     - 
+     - 
+     - IR drop 5.72% VDD, 5.62% VSS (tool row)
+   * - `top-27 <final_revision.rst>`_
+     - release-4's final top, commit 60cd13d
+     - sign-off's ir alone, tried again
+     - 
+     - 
+     - 
+     - 
+     - 
+     - IR drop 5.28% VDD, 5.19% VSS (tool row)
    * - `top-power <top_power.rst>`_
      - committed RTL
      - floorplan

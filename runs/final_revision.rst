@@ -554,3 +554,30 @@ the same five survivors and the same 20 set aside:
 Both whole runs also ran the IR rows again: top-24 read 5.7186% VDD and 5.6227%
 VSS, and top-25 read 5.2809% and 5.1896%, release-4's drops to the last digit,
 so those rows stay tool rows.
+
+Top-26 and top-27: the IR rows once more
+----------------------------------------
+
+Sign-off's notes still ask for every tool row to be tried again, so the IR
+rows were run once more on release-4's layouts with the same sign-off, 1.6d.
+Top-26 is ``signoff run signoff/lqp_top.toml --only ir -j 4``
+on release-4's base top (commit 60cd13d, 09:41 to 10:05 UTC, 1423 s), and top-27
+is the same for the final top (09:41 to 10:17, 2164 s), each into a folder of
+its own, the two side by side with a CI dry run of commit f7b32c0 (11 of 11
+passed). Both read release-4's drops to the last digit:
+
+.. code-block:: text
+
+   top-26, lqp_top:
+   OPEN  ir           0 of 2 items passed, 1423 s
+           fail drop/VDD: 5.7186 % (at most 2.5), 40 mV at u_slice0 (95.16, 75.417)
+           fail drop/VSS: 5.6227 % (at most 2.5), 39.4 mV at u_slice3 (630.12, 75.033)
+
+   top-27, lqp_top-final:
+   OPEN  ir           0 of 2 items passed, 2164 s
+           fail drop/VDD: 5.2809 % (at most 2.5), 37 mV at u_slice0 (95.16, 75.417)
+           fail drop/VSS: 5.1896 % (at most 2.5), 36.3 mV at u_slice3 (630.12, 75.033)
+
+Sign-off's run times are longer than in top-22 and top-23 because the CI run
+shared the cores. The rows stay tool rows, and our own grid analysis
+(``make power-top``) still stands in.

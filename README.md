@@ -51,7 +51,7 @@ Closed:
 Open (each with its figure in `signoff/pending`):
 
 - The locked goal `width_um` names a figure that sign-off does not measure (it reports `die_width_um`, which matches the outline), so no level can give SIGNOFF PASS, and each top's levels check is open with its slice. The lock needs the goal renamed. This is a limit that misstates the requirements, and the project cannot change it.
-- Sign-off's static drop at the tops reads 5.72% VDD, 5.62% VSS against 2.5% (final top 5.28% and 5.19%). Sign-off feeds each slice's current into the middle of its full-width M6 pin shapes; with the pins described in pieces the same layout reads 1.00%. The row is a `tool:` row, tried again with sign-off 1.6d in release-2, in ir-only runs of both tops (top-20, top-21), in release-3, in release-4, in ir-only runs on release-4's layouts (top-22, top-23) and in whole runs on them (top-24, top-25), and our own grid analysis (`make power-top`, 1.54%) stands in. Our IR split checks of both revisions read sign-off's figure, so they fail too.
+- Sign-off's static drop at the tops reads 5.72% VDD, 5.62% VSS against 2.5% (final top 5.28% and 5.19%). Sign-off feeds each slice's current into the middle of its full-width M6 pin shapes; with the pins described in pieces the same layout reads 1.00%. The row is a `tool:` row, tried again with sign-off 1.6d in release-2, release-3 and release-4, in ir-only runs of both tops (top-20 and top-21 on release-2's layouts, top-22, top-23, top-26 and top-27 on release-4's) and in whole runs on release-4's layouts (top-24, top-25), and our own grid analysis (`make power-top`, 1.54%) stands in. Our IR split checks of both revisions read sign-off's figure, so they fail too.
 - The tops' mutants: 25 of 30 against a bar of 26 at both tops, which share RTL and bench. None of the five survivors has a port sequence for which the specification gives an outcome, and sign-off's own proof, run with the memory to itself, replaced none of them (release-2-mutants). A configuration that also held `test_mode` at 0 in sign-off's functional comparison, as the design plan's `func` mode does, so that sign-off's rule for a survivor that shows only as a clock gate's test pin rises could apply, left the same five at both tops (top-24 and top-25, whole runs on release-4's layouts), and was not kept. The row lists the four attempts.
 
 ## Documents
