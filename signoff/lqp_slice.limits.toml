@@ -49,6 +49,6 @@ min = 18142.0
 max = 18142.4
 
 [[goal]]
-figure = "width_um"
+figure = "die_width_um"
 min = 166.31
 max = 166.33

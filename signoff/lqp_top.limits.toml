@@ -109,6 +109,6 @@ min = 131594.5
 max = 131595.1
 
 [[goal]]
-figure = "width_um"
+figure = "die_width_um"
 min = 725.27
 max = 725.29
