@@ -213,7 +213,7 @@ Shading rate and combiner
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A rate is four bits, ``{y_log2[1:0], x_log2[1:0]}``; each axis is 1, 2 or 4
-pixels, and 3 in a field reads as 2. The rate of a fine quad is found in this
+pixels, and a field of 3 acts as 2. The rate of a fine quad is found in this
 order:
 
 1. ``r0 = op0(pipeline rate of the draw, primitive rate)``
@@ -258,10 +258,10 @@ Rate words
 The rate source sends one 64-bit word for each tile, in the order in which the
 rasterizer starts tiles: the order of ``tile_first`` quads by word and then by
 slot. Texel ``t = ty*4 + tx`` (``tx = qx[3:2]``, ``ty = qy[3:2]``) sits in bits
-``4*t+3:4*t``. The block keeps up to 512 words ahead of the rasterizer, so the
-rate source may run that far ahead. A tile start takes its word from the queue;
-``rast_ready`` stays 0 while the word in the input stage starts more tiles
-than the rate words held.
+``4*t+3:4*t``. The block takes at least 512 words ahead of the rasterizer, so
+the rate source may run that far ahead. A tile start takes its word from the
+queue; ``rast_ready`` stays 0 while the word in the input stage starts more
+tiles than the rate words held.
 
 Dispatch beat
 ~~~~~~~~~~~~~
@@ -391,7 +391,8 @@ Warps leave in return order.
 A warp that keeps no written sample (``discard``, an empty lane mask, or lanes
 that cover nothing) sends no beat. The first beat of a return leaves at most 5
 cycles after the return is accepted, when ``sselK_ready`` is 1 and no other
-warp of that slice is being expanded.
+warp of that slice is being expanded. A return that sends no beat is not a
+warp being expanded.
 
 APB registers
 -------------
@@ -436,7 +437,8 @@ reads 0 and writes nothing; so does a write to a read-only register.
      - ``TIMEOUT``
      - RW
      - 32
-     - bits 7:0, idle cycles after which an open warp closes; 0 reads as 1
+     - bits 7:0, idle cycles after which an open warp closes; 0 acts as 1 and
+       reads back as 0
    * - 0x010
      - ``STAT_SEL``
      - RW
@@ -446,7 +448,8 @@ reads 0 and writes nothing; so does a write to a read-only register.
      - ``STAT_VALUE``
      - RO
      - 0
-     - the selected counter
+     - the selected counter; a read in progress when ``rst_n`` falls returns
+       an undefined value
    * - 0x018
      - ``STATUS``
      - RO
@@ -458,7 +461,8 @@ reads 0 and writes nothing; so does a write to a read-only register.
      - RW
      - 0
      - bits 3:0 pipeline rate, bits 6:4 op0, bits 10:8 op1, bits 13:12
-       ``samples_log2`` (3 reads as 2)
+       ``samples_log2``; in the pipeline rate and ``samples_log2`` a field of 3
+       acts as 2 and reads back as written
 
 Counters
 ~~~~~~~~
@@ -471,7 +475,9 @@ Each slice has 32-bit wrapping counters, cleared by ``rst_n``.
    * - code
      - counter
    * - 0
-     - fine quads accepted
+     - fine quads that reach the slice, those without coverage included; the
+       quads dropped after ``rst_n`` up to the slice's first ``tile_first`` are
+       not counted
    * - 1
      - coarse quads packed
    * - 2
@@ -479,7 +485,8 @@ Each slice has 32-bit wrapping counters, cleared by ``rst_n``.
    * - 3
      - warps dispatched partial (fewer than eight quads)
    * - 4
-     - warps closed by timeout
+     - warps closed by timeout, when no other rule (full, overlap, eviction,
+       tile end or ``FLUSH``) closes the warp in that cycle
    * - 5
      - covered lanes dispatched
    * - 6
@@ -532,8 +539,9 @@ one of its covered lanes has another primitive.
 
 In order of arrival, a fine quad at a coarse rate:
 
-1. emits every other valid entry of its texel whose fine quads overlap its own
-   and that holds another primitive, draw or rate, lowest entry number first;
+1. emits every other valid entry of its texel whose fine quads overlap those
+   of its coarse quad and that holds another primitive, draw or rate, lowest
+   entry number first;
 2. emits its own entry first if that entry holds another primitive, draw or
    rate;
 3. adds its coverage to its entry (opening it if needed);
@@ -542,8 +550,10 @@ In order of arrival, a fine quad at a coarse rate:
 
 A 1x1 quad does the first step, then goes to the packer. At ``tile_last`` the
 quad is handled, then every valid entry leaves in entry order. ``FLUSH`` does
-the same walk between two quads. An emitted entry goes to the packer with its
-lanes' coverage; a lane with no coverage is a helper lane.
+the same walk between two quads, or during a quad's step 1, after any entry
+that step 1 has emitted and before the rest of that quad. An emitted entry
+goes to the packer with its lanes' coverage; a lane with no coverage is a
+helper lane.
 
 Cross-primitive merge
 ~~~~~~~~~~~~~~~~~~~~~
@@ -681,17 +691,18 @@ Packer
 
 The packer keeps up to ``OPEN_WARPS`` open warps. A coarse quad joins the open
 warp of its draw, rate and tile, in the next free slot. If there is none, it
-opens a warp in a free set, taking the lowest free map row. If no set is free,
-the open warp with the most quads (the lowest set on a tie) closes first. A
-warp closes when its eighth slot fills, when it has taken no quad for
-``TIMEOUT`` cycles, on ``FLUSH``, and after the tile's last quad, so a warp
-never spans two tiles. Before a quad joins a warp, any other open warp that
-holds a quad overlapping the new quad's fine quads closes, so open warps never
-overlap. At most one warp closes in a cycle, into the dispatch buffer, which
-holds one warp; a quad that needs a warp closed waits until the buffer takes
-it. A warp that has timed out closes ahead of any other warp that is ready
-to close. Warps leave for dispatch in the order in which they close. After the tile's
-last quad the open warps close one a cycle in set order.
+opens a warp in the lowest free set, taking the lowest free map row. If no set
+is free, the open warp with the most quads (the lowest set on a tie) is ready
+to close. A warp is also ready to close when its eighth slot fills, when it has
+taken no quad for ``TIMEOUT`` cycles, on ``FLUSH``, and after the tile's last
+quad, so a warp never spans two tiles. Before a quad joins a warp, any other
+open warp that holds a quad overlapping the new quad's fine quads is ready to
+close, so open warps never overlap. A warp that is ready to close closes when
+the dispatch buffer takes it. The buffer holds one warp, and at most one warp
+closes in a cycle; a quad that needs a warp closed waits until the buffer takes
+it. When several warps are ready to close, a timed-out one closes first, and
+otherwise the one in the lowest set. Warps leave for dispatch in the order in
+which they close.
 
 The map row of a warp holds, for each slot, its position, draw and each lane's
 coverage. A closing warp writes its row in the cycle it closes; a return that
