@@ -3,7 +3,9 @@
 // cycles once fewer than CREDITS warps are outstanding at the core. The buffer
 // takes the next warp in the cycle that its last beat moves to the output
 // register, so back-to-back warps leave with no gap.
-module lqp_dispatch (
+module lqp_dispatch
+  import lqp_pkg::*;
+(
   input  logic            clk,
   input  logic            rst_n,
   input  logic            test_mode,
@@ -75,21 +77,30 @@ module lqp_dispatch (
 
   // Credits in use
   // The credit pulse is registered at the pin, so a freed warp counts one
-  // cycle later, which keeps the port off the send decision.
+  // cycle later, which keeps the port off the send decision. A pulse counts
+  // only while some warp whose beat 0 was sampled at an earlier edge has no
+  // pulse yet. outstanding also holds the warp whose beat 0 is on the pins,
+  // and the pulse registered a cycle ago has not been taken off yet.
+  logic first_on_pins;
+  logic credit_owed;
+
+  assign first_on_pins = out_valid & out_data[DB_FIRST];
+  assign credit_owed = outstanding > ({3'd0, first_on_pins} + {3'd0, credit_returned});
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit_returned <= 1'b0;
     end else begin
-      credit_returned <= disp_credit;
+      credit_returned <= disp_credit & credit_owed;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       outstanding <= '0;
-    end else if (start && !(credit_returned && outstanding != 4'd0)) begin
+    end else if (start && !credit_returned) begin
       outstanding <= outstanding + 4'd1;
-    end else if (!start && credit_returned && outstanding != 4'd0) begin
+    end else if (!start && credit_returned) begin
       outstanding <= outstanding - 4'd1;
     end
   end
