@@ -69,9 +69,10 @@ if {$mode eq "func"} {
 }
 
 # Reset
-# While asserted, rst_n also forces the valid and ready outputs low. The registers behind
-# those gates are reset before the release, so only the assertion crosses to the outputs
-# and it has no clock to be timed against. Synthesis takes this only ahead of the bound below.
+# While asserted, rst_n also forces the valid and ready outputs low. Every register behind
+# those gates resets to 0, so the release leaves the outputs low and only the assertion
+# crosses to them, with no clock to be timed against. Synthesis takes this only ahead of
+# the bound below.
 set_false_path -setup -from [get_ports rst_n] -to [all_outputs]
 
 # rst_n comes from the top's reset synchronizer, which asserts it asynchronously, so it is

@@ -121,14 +121,15 @@ foreach slice {u_slice0 u_slice1 u_slice2 u_slice3} {
 }
 
 # Resets
-# While asserted, the resets force the valid and ready outputs low through the
-# synchronizers' clear. The registers behind those gates are reset before the release, so
-# only the assertion crosses to the outputs and it has no clock to be timed against.
-# Synthesis takes this only ahead of the bound below.
+# While asserted, the resets force the valid and ready outputs low at their gates. Every
+# register behind those gates resets to 0, so the release leaves the outputs low and only
+# the assertion crosses to them, with no clock to be timed against. Synthesis takes this
+# only ahead of the bound below.
 set_false_path -setup -from [get_ports {rst_n presetn}] -to [all_outputs]
 
 # The slices gate their valid and ready outputs with their own rst_n pins in the same way,
-# so the feed-through from the core synchronizer across each slice is not timed either.
+# behind registers that also reset to 0, so the feed-through from the core synchronizer
+# across each slice is not timed either.
 set_false_path -setup -through [get_pins u_slice*/rst_n] -to [get_ports {disp*_valid wret*_ready ssel*_valid}]
 
 # rst_n and presetn assert asynchronously into their reset synchronizers, so they are bounded

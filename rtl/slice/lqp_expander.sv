@@ -223,11 +223,13 @@ module lqp_expander (
   assign map_read_row = return_row;
 
   // Return and read stages
+  // Both ready copies reset to 0, so wret_ready rises from its flop a cycle
+  // after the reset ends, and the release never reaches the pin.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       return_valid <= 1'b0;
-      accept_ready <= 1'b1;
-      accept_ready_pin <= 1'b1;
+      accept_ready <= 1'b0;
+      accept_ready_pin <= 1'b0;
       data_valid <= 1'b0;
     end else begin
       return_valid <= accept | (return_valid & ~map_read_grant);

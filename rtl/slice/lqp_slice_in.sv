@@ -15,30 +15,37 @@ module lqp_slice_in
 
   output logic        fine_accept,
   output logic        fine_stall,
-  output logic [7:0]  held_draws
+  output logic [7:0]  held_draws,
+  output logic [1:0]  held_quads
 );
 
   logic        skid_valid;
-  logic        skid_full;
+  logic        room;
+  logic        room_pin;
   logic [63:0] skid_data;
 
-  // Ready comes from its own copy of the skid flop
-  assign fq_ready = rst_n && !skid_full;
-  assign fine_accept = fq_valid && !skid_valid;
-  assign fine_stall = fq_valid && skid_valid;
+  // Room is the inverse of the skid flag, kept in two copies of its own so
+  // that the pin has a flop to itself. Both reset to 0, so fq_ready rises a
+  // cycle after the reset ends and the release never reaches the pin.
+  assign fq_ready = rst_n && room_pin;
+  assign fine_accept = fq_valid && room;
+  assign fine_stall = fq_valid && !room;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
       skid_valid <= 1'b0;
-      skid_full <= 1'b0;
+      room <= 1'b0;
+      room_pin <= 1'b0;
     end else if (!out_valid || out_ready) begin
       out_valid <= skid_valid || fine_accept;
       skid_valid <= 1'b0;
-      skid_full <= 1'b0;
+      room <= 1'b1;
+      room_pin <= 1'b1;
     end else if (fine_accept) begin
       skid_valid <= 1'b1;
-      skid_full <= 1'b1;
+      room <= 1'b0;
+      room_pin <= 1'b0;
     end
   end
 
@@ -52,6 +59,8 @@ module lqp_slice_in
       skid_data <= fq_data;
     end
   end
+
+  assign held_quads = {1'b0, out_valid} + {1'b0, skid_valid};
 
   always_comb begin
     held_draws = '0;
