@@ -80,8 +80,8 @@ diff -ruN a/rtl/slice/lqp_pq_buffer.sv b/rtl/slice/lqp_pq_buffer.sv
 +  input  logic [3:0]  f1_lanes,
    input  logic [15:0] f1_full,
    input  logic [7:0]  upstream_draws,
- 
-@@ -45,7 +49,8 @@
+   input  logic [1:0]  upstream_quads,
+@@ -46,7 +50,8 @@
    output logic [63:0] cq_cover,
    output logic [39:0] cq_prim,
  
@@ -91,7 +91,7 @@ diff -ruN a/rtl/slice/lqp_pq_buffer.sv b/rtl/slice/lqp_pq_buffer.sv
  );
  
    localparam int ENTRIES = 128;
-@@ -136,6 +141,7 @@
+@@ -137,6 +142,7 @@
    logic [3:0]  f2_qx;
    logic [3:0]  f2_qy;
    logic [63:0] f2_cover;
@@ -99,7 +99,7 @@ diff -ruN a/rtl/slice/lqp_pq_buffer.sv b/rtl/slice/lqp_pq_buffer.sv
    logic [15:0] f2_full;
  
    // Write back and the write before it
-@@ -332,6 +338,7 @@
+@@ -362,6 +368,7 @@
        f2_qx <= f1_qx;
        f2_qy <= f1_qy;
        f2_cover <= f1_cover;
@@ -107,7 +107,7 @@ diff -ruN a/rtl/slice/lqp_pq_buffer.sv b/rtl/slice/lqp_pq_buffer.sv
        f2_full <= f1_full;
      end
    end
-@@ -366,38 +373,40 @@
+@@ -396,38 +403,40 @@
    // one in F3 now. A stalled F2 reads again on every edge to keep this true.
    logic [DATA_BITS-1:0] stored;
    logic [DATA_BITS-1:0] current;
@@ -157,7 +157,7 @@ diff -ruN a/rtl/slice/lqp_pq_buffer.sv b/rtl/slice/lqp_pq_buffer.sv
    assign {old_qy, old_qx, old_rate, old_draw, old_samples} = current[4*LANE_BITS +: META_BITS];
  
    always_comb begin
-@@ -407,34 +416,117 @@
+@@ -437,34 +446,117 @@
      end
    end
  
@@ -287,7 +287,7 @@ diff -ruN a/rtl/slice/lqp_pq_buffer.sv b/rtl/slice/lqp_pq_buffer.sv
      end else begin
        push_data = {1'b1, f2_close, f2_draw, f2_rate, f2_samples,
                     f2_tile_y, f2_tile_x, f2_qy, f2_qx, {4{f2_prim}}, new_cover};
-@@ -501,7 +593,7 @@
+@@ -531,7 +623,7 @@
      if (advance) begin
        f3_addr <= f2_entry;
        for (int lane = 0; lane < 4; lane++) begin
@@ -335,7 +335,7 @@ diff -ruN a/rtl/slice/lqp_slice.sv b/rtl/slice/lqp_slice.sv
        flush <= cfg_flush;
        counter_select <= stat_sel;
      end
-@@ -102,6 +104,7 @@
+@@ -104,6 +106,7 @@
    logic [6:0]  f1_entry;
    logic [15:0] f1_footprint;
    logic [63:0] f1_cover;
@@ -343,7 +343,7 @@ diff -ruN a/rtl/slice/lqp_slice.sv b/rtl/slice/lqp_slice.sv
    logic [15:0] f1_full;
    logic [7:0]  coarsen_draws;
  
-@@ -128,6 +131,7 @@
+@@ -130,6 +133,7 @@
      .f1_entry       (f1_entry),
      .f1_footprint   (f1_footprint),
      .f1_cover       (f1_cover),
@@ -351,7 +351,7 @@ diff -ruN a/rtl/slice/lqp_slice.sv b/rtl/slice/lqp_slice.sv
      .f1_full        (f1_full),
      .held_draws     (coarsen_draws)
    );
-@@ -147,12 +151,14 @@
+@@ -149,12 +153,14 @@
    logic [63:0] cq_cover;
    logic [39:0] cq_prim;
    logic [7:0]  entry_draw_busy;
@@ -366,15 +366,15 @@ diff -ruN a/rtl/slice/lqp_slice.sv b/rtl/slice/lqp_slice.sv
      .f1_valid        (f1_valid),
      .f1_ready        (f1_ready),
      .f1_live         (f1_live),
-@@ -169,6 +175,7 @@
+@@ -171,6 +177,7 @@
      .f1_entry        (f1_entry),
      .f1_footprint    (f1_footprint),
      .f1_cover        (f1_cover),
 +    .f1_lanes        (f1_lanes),
      .f1_full         (f1_full),
      .upstream_draws  (coarsen_draws),
-     .cq_valid        (cq_valid),
-@@ -184,7 +191,8 @@
+     .upstream_quads  (input_quads),
+@@ -187,7 +194,8 @@
      .cq_qy           (cq_qy),
      .cq_cover        (cq_cover),
      .cq_prim         (cq_prim),
@@ -384,7 +384,7 @@ diff -ruN a/rtl/slice/lqp_slice.sv b/rtl/slice/lqp_slice.sv
    );
  
    // P0 and P1 packer
-@@ -326,6 +334,7 @@
+@@ -329,6 +337,7 @@
      .beat_lanes      (beat_lanes),
      .warp_returned   (return_taken),
      .select_beat     (beat_taken),

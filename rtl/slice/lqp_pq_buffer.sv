@@ -30,6 +30,7 @@ module lqp_pq_buffer (
   input  logic [63:0] f1_cover,
   input  logic [15:0] f1_full,
   input  logic [7:0]  upstream_draws,
+  input  logic [1:0]  upstream_quads,
 
   output logic        cq_valid,
   input  logic        cq_ready,
@@ -149,6 +150,7 @@ module lqp_pq_buffer (
   // Walk and tile
   logic        tile_walk;
   logic        flush_pending;
+  logic        flush_now;
   logic [6:0]  tile_x;
   logic [6:0]  tile_y;
 
@@ -290,11 +292,39 @@ module lqp_pq_buffer (
       end else if (f1_ready && f1_tile_last && !(issue_quad && last_alone)) begin
         tile_walk <= 1'b1;
       end
-      if (cfg_flush) begin
+      if (flush_now) begin
         flush_pending <= 1'b1;
       end else if (issue_mark) begin
         flush_pending <= 1'b0;
       end
+    end
+  end
+
+  // Flush behind the input stages
+  // A flush pulse comes once the quads sent before it have entered the
+  // slice, but up to three of them can still sit in the input register, its
+  // skid entry and F1. The walk waits until those have been taken here, so
+  // that they leave with it.
+  logic [1:0] flush_ahead;
+  logic [1:0] flush_ahead_now;
+  logic       flush_waiting;
+  logic       f1_take;
+
+  assign f1_take = f1_valid && f1_ready;
+  assign flush_ahead_now = upstream_quads + {1'b0, f1_valid && !f1_ready};
+  assign flush_now = (cfg_flush && flush_ahead_now == 2'd0) ||
+                     (flush_waiting && !cfg_flush && flush_ahead == 2'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flush_waiting <= 1'b0;
+      flush_ahead <= '0;
+    end else if (cfg_flush) begin
+      flush_waiting <= flush_ahead_now != 2'd0;
+      flush_ahead <= flush_ahead_now;
+    end else if (flush_waiting) begin
+      flush_waiting <= flush_ahead != 2'd0;
+      flush_ahead <= flush_ahead - {1'b0, f1_take};
     end
   end
 

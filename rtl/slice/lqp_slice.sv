@@ -70,6 +70,7 @@ module lqp_slice (
   logic        fine_accept;
   logic        fine_stall;
   logic [7:0]  input_draws;
+  logic [1:0]  input_quads;
 
   lqp_slice_in u_slice_in (
     .clk         (clk),
@@ -82,7 +83,8 @@ module lqp_slice (
     .out_data    (in_data),
     .fine_accept (fine_accept),
     .fine_stall  (fine_stall),
-    .held_draws  (input_draws)
+    .held_draws  (input_draws),
+    .held_quads  (input_quads)
   );
 
   // F1 coarse position and lane map
@@ -171,6 +173,7 @@ module lqp_slice (
     .f1_cover        (f1_cover),
     .f1_full         (f1_full),
     .upstream_draws  (coarsen_draws),
+    .upstream_quads  (input_quads),
     .cq_valid        (cq_valid),
     .cq_ready        (cq_ready),
     .cq_quad         (cq_quad),

@@ -3,7 +3,7 @@
 // wait for the slices' registered counters to follow the new STAT_SEL, and
 // then raise the acknowledge with a fresh snapshot held behind it. The first
 // capture after a core reset sets cfg_live. A change of the FLUSH toggle in a
-// later capture sends one cfg_flush pulse to the slices.
+// later capture sends one cfg_flush pulse towards the slices.
 module lqp_cfg_cdc (
   input  logic         clk,
   input  logic         rst_n,
@@ -31,7 +31,8 @@ module lqp_cfg_cdc (
   output logic         cfg_flush,
   output logic [3:0]   stat_sel,
   input  logic [127:0] slice_stat_value,
-  input  logic [31:0]  slice_draw_busy
+  input  logic [31:0]  slice_draw_busy,
+  input  logic [7:0]   queue_draw_busy
 );
 
   // The snapshot waits a few cycles after a capture, so the slices'
@@ -135,7 +136,7 @@ module lqp_cfg_cdc (
     end else begin
       picked_value <= slice_stat_value[32*stat_slice +: 32];
       busy_any     <= slice_draw_busy[7:0] | slice_draw_busy[15:8] |
-                      slice_draw_busy[23:16] | slice_draw_busy[31:24];
+                      slice_draw_busy[23:16] | slice_draw_busy[31:24] | queue_draw_busy;
       if (snapshot) begin
         ret_stat_value <= picked_value;
         ret_draw_busy  <= busy_any;

@@ -12,6 +12,8 @@ module lqp_distributor
   input  logic         test_mode,
 
   output logic [3:0]   slice_pops,
+  input  logic         flush_fired,
+  output logic [3:0]   slice_flush,
 
   input  logic [3:0]   quad_valid,
   input  logic [255:0] quad_data,
@@ -21,6 +23,18 @@ module lqp_distributor
   input  logic [3:0]   fq_ready,
   output logic [255:0] fq_data
 );
+
+  // Words fired before a flush have their quads in the FIFOs three cycles
+  // after the input stage reports the last of them.
+  logic [2:0] flush_delay;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flush_delay <= '0;
+    end else begin
+      flush_delay <= {flush_delay[1:0], flush_fired};
+    end
+  end
 
   for (genvar k = 0; k < 4; k++) begin : g_slice
     logic [63:0] entry [8];
@@ -143,6 +157,33 @@ module lqp_distributor
 
     assign fq_valid[k] = (stage_count != 2'd0) && rst_n;
     assign fq_data[64*k +: 64] = stage_data;
+
+    // Flush behind the queued quads
+    // The slice gets its flush pulse once every quad queued here for it at
+    // that point has been taken.
+    logic       flush_waiting;
+    logic [3:0] flush_quads;
+    logic [3:0] flush_quads_now;
+
+    assign flush_quads_now = count + {2'd0, stage_count} - {3'd0, stage_take};
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        flush_waiting  <= 1'b0;
+        flush_quads    <= '0;
+        slice_flush[k] <= 1'b0;
+      end else if (flush_delay[2]) begin
+        flush_waiting  <= flush_quads_now != 4'd0;
+        flush_quads    <= flush_quads_now;
+        slice_flush[k] <= flush_quads_now == 4'd0;
+      end else begin
+        slice_flush[k] <= flush_waiting && stage_take && flush_quads == 4'd1;
+        if (flush_waiting && stage_take) begin
+          flush_waiting <= flush_quads != 4'd1;
+          flush_quads   <= flush_quads - 4'd1;
+        end
+      end
+    end
   end
 
 endmodule

@@ -20,10 +20,13 @@ module lqp_rast_in
 
   input  logic [1:0]   rate_words_added,
   input  logic [3:0]   slice_pops,
+  input  logic         cfg_flush,
 
   output logic         word_fire,
   output logic [255:0] word_data,
-  output logic [23:0]  word_ranks
+  output logic [23:0]  word_ranks,
+  output logic [7:0]   held_draws,
+  output logic         flush_fired
 );
 
   // Pin stage
@@ -331,6 +334,62 @@ module lqp_rast_in
       started <= '0;
     end else if (word_fire) begin
       started <= started_next;
+    end
+  end
+
+  // Draws of the held words
+  function automatic logic [7:0] word_draws(input logic [255:0] word);
+    logic [7:0] draws;
+
+    draws = '0;
+    for (int s = 0; s < 4; s++) begin
+      if (word[64*s + FQ_VALID]) begin
+        draws[word[64*s + FQ_DRAW +: 3]] = 1'b1;
+      end
+    end
+    return draws;
+  endfunction
+
+  always_comb begin
+    held_draws = '0;
+    for (int e = 0; e < 2; e++) begin
+      if (pin_count == 2'd2 || (pin_count == 2'd1 && pin_read_index == 1'(e))) begin
+        held_draws = held_draws | word_draws(pin_entry[e]);
+      end
+    end
+    if (count != 2'd0) begin
+      held_draws = held_draws | word_draws(head);
+    end
+    if (count == 2'd2) begin
+      held_draws = held_draws | word_draws(second);
+    end
+  end
+
+  // Flush behind the held words
+  // A flush applies after every word held here when it arrives. We count
+  // those words down as they fire and then tell the distributor, which waits
+  // for their quads in its own queues.
+  logic       flush_waiting;
+  logic [2:0] flush_words;
+  logic [2:0] flush_words_now;
+
+  assign flush_words_now = {1'b0, pin_count} + {1'b0, count} - {2'd0, word_fire};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flush_waiting <= 1'b0;
+      flush_words   <= '0;
+      flush_fired   <= 1'b0;
+    end else if (cfg_flush) begin
+      flush_waiting <= flush_words_now != 3'd0;
+      flush_words   <= flush_words_now;
+      flush_fired   <= flush_words_now == 3'd0;
+    end else begin
+      flush_fired <= flush_waiting && word_fire && flush_words == 3'd1;
+      if (flush_waiting && word_fire) begin
+        flush_waiting <= flush_words != 3'd1;
+        flush_words   <= flush_words - 3'd1;
+      end
     end
   end
 

@@ -122,6 +122,7 @@ module lqp_top
   logic [3:0]   stat_sel;
   logic [127:0] slice_stat_value;
   logic [31:0]  slice_draw_busy;
+  logic [7:0]   queue_draw_busy;
 
   lqp_apb_regs u_apb_regs (
     .pclk             (pclk),
@@ -172,7 +173,8 @@ module lqp_top
     .cfg_flush        (cfg_flush),
     .stat_sel         (stat_sel),
     .slice_stat_value (slice_stat_value),
-    .slice_draw_busy  (slice_draw_busy)
+    .slice_draw_busy  (slice_draw_busy),
+    .queue_draw_busy  (queue_draw_busy)
   );
 
   // Quad path
@@ -187,6 +189,9 @@ module lqp_top
   logic [3:0]   fq_valid;
   logic [3:0]   fq_ready;
   logic [255:0] fq_data;
+  logic [7:0]   input_draws;
+  logic         flush_fired;
+  logic [3:0]   slice_flush;
 
   lqp_rast_in u_rast_in (
     .clk              (clk),
@@ -198,9 +203,12 @@ module lqp_top
     .rast_data        (rast_data),
     .rate_words_added (rate_words_added),
     .slice_pops       (slice_pops),
+    .cfg_flush        (cfg_flush),
     .word_fire        (word_fire),
     .word_data        (word_data),
-    .word_ranks       (word_ranks)
+    .word_ranks       (word_ranks),
+    .held_draws       (input_draws),
+    .flush_fired      (flush_fired)
   );
 
   lqp_rate_unit u_rate_unit (
@@ -226,12 +234,26 @@ module lqp_top
     .rst_n       (core_rst_n),
     .test_mode   (test_mode),
     .slice_pops  (slice_pops),
+    .flush_fired (flush_fired),
+    .slice_flush (slice_flush),
     .quad_valid  (quad_valid),
     .quad_data   (quad_data),
     .quad_rank   (quad_rank),
     .fq_valid    (fq_valid),
     .fq_ready    (fq_ready),
     .fq_data     (fq_data)
+  );
+
+  lqp_queue_busy u_queue_busy (
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .input_draws (input_draws),
+    .word_fire   (word_fire),
+    .word_data   (word_data),
+    .fq_valid    (fq_valid),
+    .fq_ready    (fq_ready),
+    .fq_data     (fq_data),
+    .draw_busy   (queue_draw_busy)
   );
 
   // Slices
@@ -245,7 +267,7 @@ module lqp_top
     .cfg_credits  (cfg_credits),
     .cfg_timeout  (cfg_timeout),
     .cfg_merge_en (cfg_merge_en),
-    .cfg_flush    (cfg_flush),
+    .cfg_flush    (slice_flush[0]),
     .stat_sel     (stat_sel),
     .stat_value   (slice_stat_value[31:0]),
     .draw_busy    (slice_draw_busy[7:0]),
@@ -273,7 +295,7 @@ module lqp_top
     .cfg_credits  (cfg_credits),
     .cfg_timeout  (cfg_timeout),
     .cfg_merge_en (cfg_merge_en),
-    .cfg_flush    (cfg_flush),
+    .cfg_flush    (slice_flush[1]),
     .stat_sel     (stat_sel),
     .stat_value   (slice_stat_value[63:32]),
     .draw_busy    (slice_draw_busy[15:8]),
@@ -301,7 +323,7 @@ module lqp_top
     .cfg_credits  (cfg_credits),
     .cfg_timeout  (cfg_timeout),
     .cfg_merge_en (cfg_merge_en),
-    .cfg_flush    (cfg_flush),
+    .cfg_flush    (slice_flush[2]),
     .stat_sel     (stat_sel),
     .stat_value   (slice_stat_value[95:64]),
     .draw_busy    (slice_draw_busy[23:16]),
@@ -329,7 +351,7 @@ module lqp_top
     .cfg_credits  (cfg_credits),
     .cfg_timeout  (cfg_timeout),
     .cfg_merge_en (cfg_merge_en),
-    .cfg_flush    (cfg_flush),
+    .cfg_flush    (slice_flush[3]),
     .stat_sel     (stat_sel),
     .stat_value   (slice_stat_value[127:96]),
     .draw_busy    (slice_draw_busy[31:24]),
