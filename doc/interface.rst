@@ -60,7 +60,9 @@ edges of the domain's own clock.
        the ``clk`` side waits for a fresh copy of the whole configuration from
        the handshake (at most 200 ns), and ``rast_ready`` and ``rtex_ready``
        stay 0 until it has landed. Quads for each slice are then dropped up
-       to that slice's first ``tile_first`` quad.
+       to that slice's first ``tile_first`` quad. The slices leave reset on
+       the second ``clk`` edge after ``rst_n`` rises, and each
+       ``wretK_ready`` rises on the third.
    * - ``presetn`` alone
      - 4 ``pclk`` cycles
      - Returns every APB register to its reset value. An APB transfer in
@@ -424,8 +426,9 @@ reads 0 and writes nothing; so does a write to a read-only register.
      - ``CTRL``
      - RW
      - 0
-     - bit 0 ``FLUSH`` (write 1: every slice emits its buffered entries and
-       closes its open warps once; reads 0); bit 1 ``MERGE_EN`` (final
+     - bit 0 ``FLUSH`` (write 1: every slice emits its buffered entries,
+       those of the quads sent before the write included, and closes its open
+       warps once; reads 0); bit 1 ``MERGE_EN`` (final
        revision: 1 enables the cross-primitive merge; no effect in the base
        revision)
    * - 0x008
@@ -455,7 +458,11 @@ reads 0 and writes nothing; so does a write to a read-only register.
      - RO
      - 0
      - bits 7:0 ``DRAW_BUSY``: draw ``d`` has quads in the block or warps in
-       a core; bit 8 ``CFG_LIVE``: the ``clk`` side holds a configuration
+       a core; bit 8 ``CFG_LIVE``: the ``clk`` side holds a configuration.
+       A snapshot from the last completed round of the configuration
+       handshake. Rounds stop while ``rst_n`` is low, but a round that is
+       ending when ``rst_n`` falls can still complete with both fields at 0,
+       so STATUS follows a core reset from the first round after its release
    * - 0x100 + 4*d
      - ``DRAW[d]``
      - RW
@@ -507,15 +514,22 @@ Configuration timing
 ~~~~~~~~~~~~~~~~~~~~
 
 Software reprograms ``DRAW[d]`` only while ``DRAW_BUSY[d]`` reads 0.
-``DRAW_BUSY[d]`` is 1 while a slice holds a partial-quad entry or an open warp
-of draw ``d``, or a warp of draw ``d`` that has not yet returned and sent its
-last select beat. Quads still in the top's queues and the slices' input
-pipelines are not counted, so the driver reads it once the rasterizer has sent
-the draw's last quad and at least 64 cycles have passed. Because a quad can
-wait in a partial-quad buffer until its tile ends, a driver that reuses an
-entry mid-tile first writes ``FLUSH``. ``CREDITS``,
-``TIMEOUT`` and ``MERGE_EN`` may be written at any time and act from the cycle
-in which the ``clk`` side takes them.
+``DRAW_BUSY[d]`` is 1 from the edge at which the block accepts a quad of draw
+``d`` until no quad of the draw is left in the block, in the top's queues, a
+slice's input stages, a partial-quad entry or an open warp, and every warp of
+the draw has returned and sent its last select beat. ``STATUS`` holds the
+snapshot of the last completed handshake round, so once the rasterizer has sent
+the draw's last quad the driver reads ``STAT_VALUE``, which completes with a
+snapshot taken after the read began, and then reads ``STATUS``.
+
+A quad can wait in a partial-quad buffer until its tile ends, so a driver that
+reuses an entry mid-tile first writes ``FLUSH``. Each slice walks its buffer
+once every quad that the rasterizer sent before the write began has entered
+it, however long dispatch is held, so those quads leave with the walk and
+``DRAW_BUSY[d]`` falls once their warps have returned. Quads sent later may
+leave with the walk or after it. ``CREDITS``, ``TIMEOUT`` and ``MERGE_EN`` may
+be written at any time and act from the cycle in which the ``clk`` side takes
+them.
 
 Processing rules
 ----------------
@@ -720,10 +734,14 @@ leave in any order.
 Map rows and credits
 ~~~~~~~~~~~~~~~~~~~~
 
-A row is taken when its warp opens and freed when the last select beat of its
-return has left, or when a ``discard`` return is accepted. If no row is free a
-quad that needs a new warp waits. A ``dispK_credit`` pulse while no warp is
-outstanding is ignored and counted nowhere.
+A row is taken when its warp opens. A row is freed when the last select beat of
+its return has left. A return that sends no beat (discard, an empty lane mask,
+or lanes that cover nothing) frees its row when the expander reaches it, once
+the rows of the returns accepted before it have been read, which can be before
+their last beats have left. If no row is free a quad that needs a new warp
+waits. A ``dispK_credit`` pulse while no warp is outstanding is ignored and
+counted nowhere. A pulse counts only for a warp whose first beat was sampled
+at an earlier edge.
 
 Slice ports
 -----------
@@ -763,7 +781,8 @@ Slice ports
    * - ``cfg_flush``
      - in
      - 1
-     - one-cycle pulse from a ``FLUSH`` write
+     - one-cycle pulse for a ``FLUSH`` write, sent once the slice has taken
+       every quad that the top held for it when the write took effect
    * - ``stat_sel``
      - in
      - 4
