@@ -163,6 +163,56 @@ proc overlap {first second} {
   return [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
 }
 
+# Placed size against the specification's about 110,000 placed cells, which the design plan
+# splits as about 24,000 a slice and 14,000 for the top's own logic, with 10% for "about".
+# Fill, decap and taps are left out. Hold buffers are counted by where their chain ends,
+# because hold repair makes most of the growth after synthesis.
+proc hold_chain_ends {inst depth} {
+  set ends {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach sink [[$iterm getNet] getITerms] {
+      set load [$sink getInst]
+      if {$load eq $inst} {
+        continue
+      }
+      if {[string match hold* [$load getName]] && $depth < 20} {
+        lappend ends {*}[hold_chain_ends $load [expr {$depth + 1}]]
+      } elseif {[[$load getMaster] isBlock]} {
+        lappend ends macro
+      } elseif {[[$sink getMTerm] getName] eq "SI"} {
+        lappend ends scan
+      } else {
+        lappend ends logic
+      }
+    }
+  }
+  return [lsort -unique $ends]
+}
+
+if {$routed} {
+  run_check placed-size {
+    set planned [expr {$level eq "slice" ? 24000 : 14000}]
+    set placed 0
+    set hold [dict create macro 0 scan 0 logic 0 mixed 0]
+    foreach inst $cells {
+      if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
+        continue
+      }
+      incr placed
+      if {[string match hold* [$inst getName]]} {
+        set ends [hold_chain_ends $inst 0]
+        dict incr hold [expr {[llength $ends] == 1 ? $ends : "mixed"}]
+      }
+    }
+    item placed-size [expr {$placed <= 1.1 * $planned}] \
+      [format "%d cells, planned about %d; hold buffers ending at macro pins %d, scan SI pins %d, other logic %d, several %d" \
+        $placed $planned [dict get $hold macro] [dict get $hold scan] [dict get $hold logic] [dict get $hold mixed]]
+  }
+}
+
 # Macros inside the core, apart, and cells clear of their halos
 run_check keep-outs {
   set outside {}
