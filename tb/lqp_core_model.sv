@@ -88,8 +88,11 @@ module lqp_core_model
         end
       end
 
-      // Credits are kept a cycle apart so that each pulse stands alone
-      if (disp_credit) begin
+      // Credits are kept a cycle apart so that each pulse stands alone. A stray pulse
+      // is driven here so that the block samples it at the edge of cycle stray_credit_cycle.
+      if (setting.stray_credit_cycle == cycle + 1) begin
+        disp_credit <= 1'b1;
+      end else if (disp_credit) begin
         disp_credit <= 1'b0;
       end else if (setting.spurious_credits > 0) begin
         disp_credit <= 1'b1;

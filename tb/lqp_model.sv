@@ -64,6 +64,7 @@ package lqp_model;
     bit hold_credits;
     bit offer_in_reset;
     int spurious_credits;
+    longint stray_credit_cycle;
   } core_setting_t;
 
   localparam int MASK_COVERED = 0;
@@ -87,6 +88,7 @@ package lqp_model;
       core_setting[k].hold_credits = 0;
       core_setting[k].offer_in_reset = 1;
       core_setting[k].spurious_credits = 0;
+      core_setting[k].stray_credit_cycle = -1;
     end
   endfunction
 

@@ -29,6 +29,7 @@ module lqp_slice_checker (
 
   // Dispatch state
   int beat_count;
+  bit first_beat;
   logic [63:0] beats [8];
   int outstanding;
   bit row_busy [64];
@@ -303,14 +304,15 @@ module lqp_slice_checker (
         take_select(ssel_data);
 
       // Dispatch beats and credits
+      // A pulse at the edge of a warp's beat 0 counts for an older warp only, so it is
+      // applied after the credit check of that beat and before the new warp is counted.
+      first_beat = 0;
       if (disp_valid) begin
         if (beat_count == 0) begin
           check("beat format", disp_data[0], $sformatf("%s dispatch beat without first outside a warp", name()));
           check("credits", outstanding < credit_limit,
                 $sformatf("%s warp sent with %0d outstanding and CREDITS %0d", name(), outstanding, credit_limit));
-          outstanding++;
-          if (outstanding > credits_peak)
-            credits_peak = outstanding;
+          first_beat = 1;
         end else begin
           check("beat format", !disp_data[0], $sformatf("%s first set on beat %0d", name(), beat_count));
           check("beat format", disp_data[6:1] == beats[0][6:1], $sformatf("%s warp number changes inside a warp", name()));
@@ -327,6 +329,11 @@ module lqp_slice_checker (
       end
       if (disp_credit && outstanding > 0)
         outstanding--;
+      if (first_beat) begin
+        outstanding++;
+        if (outstanding > credits_peak)
+          credits_peak = outstanding;
+      end
     end
     publish();
   end

@@ -223,6 +223,7 @@ module lqp_tb;
   bit  tile_open [4];
 
   longint accepted_quads [4];
+  longint accept_cycle [4];
   longint accepted_words;
   longint rate_words_sent;
 
@@ -451,6 +452,7 @@ module lqp_tb;
       tiles_started[k] = 0;
       tile_open[k] = 0;
       accepted_quads[k] = 0;
+      accept_cycle[k] = -1;
     end
   end
 
@@ -465,8 +467,10 @@ module lqp_tb;
       model.rast_word(rast_data, cycle);
       accepted_words++;
       for (int s = 0; s < 4; s++)
-        if (rast_data[64 * s])
+        if (rast_data[64 * s]) begin
           accepted_quads[{rast_data[64 * s + 27], rast_data[64 * s + 20]}]++;
+          accept_cycle[{rast_data[64 * s + 27], rast_data[64 * s + 20]}] = cycle;
+        end
       void'(word_queue.pop_front());
     end
     if (!judging) begin
@@ -1801,6 +1805,272 @@ module lqp_tb;
   endtask
 
   // ---------------------------------------------------------------
+  // Draws held behind a stalled slice, credits and reset release
+  // ---------------------------------------------------------------
+
+  // Beat 0 and credit pulse edges at each core port
+  longint first_beat_cycles [4][$];
+  longint credit_cycles [4][$];
+
+  always @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      if (rst_n && disp_valid[k] && disp_data[k][0])
+        first_beat_cycles[k].push_back(cycle);
+      if (rst_n && disp_credit[k])
+        credit_cycles[k].push_back(cycle);
+    end
+  end
+
+  function automatic void quiet_inputs();
+    default_cores();
+    word_mode = WORDS_RANDOM;
+    fill_percent = 100;
+    rast_gap_percent = 0;
+    rtex_gap_percent = 0;
+    junk_fields = 0;
+  endfunction
+
+  // An open tile that starts with 1x1 quads of draw 0 (primitive 1) in row-major order
+  function automatic void open_draw0_tile(int slice, int count, output int tile_x, output int tile_y);
+    next_tile(slice, tile_x, tile_y);
+    tile_rates[slice].push_back(64'h0);
+    for (int i = 0; i < count; i++)
+      slice_stream[slice].push_back(make_quad(i == 0, 0, 0, 4'h0, 1, tile_x, tile_y, i % 16, i / 16, 16'hffff));
+    tile_open[slice] = 1;
+    open_tile_x[slice] = tile_x;
+    open_tile_y[slice] = tile_y;
+    open_tile_draw[slice] = 0;
+    open_tile_prim[slice] = 1;
+  endfunction
+
+  function automatic bit draw_pending(int slice, int draw);
+    foreach (model.slices[slice].pending[i])
+      if (model.slices[slice].pending[i].draw == draw)
+        return 1;
+    return 0;
+  endfunction
+
+  // Draw 1's last four quads behind 16 words of draw 0, with the core holding its only credit.
+  // Nearly all of it waits in the top's queues and the slice's input, so DRAW_BUSY[1] must
+  // read 1 long after the rasterizer is done, and DRAW[1] is rewritten only once it clears.
+  task automatic test_draw_busy_queue();
+    int slice;
+    int tile_x;
+    int tile_y;
+    int reads;
+    logic [31:0] status;
+    slice = 1;
+    $display("PART draw_busy_queue from cycle %0d", cycle);
+    quiet_inputs();
+    set_credits(1);
+    set_timeout(32);
+    set_draw(0, 32'h000);
+    set_draw(1, 32'h005);
+    drain();
+
+    core_setting[slice].hold_credits = 1;
+    open_draw0_tile(slice, 64, tile_x, tile_y);
+    for (int f = 0; f < 4; f++)
+      slice_stream[slice].push_back(make_quad(0, 0, 1, 4'h0, 2, tile_x, tile_y, 8 + f % 2, 12 + f / 2, 16'hffff));
+    wait_sent(2000);
+    clk_cycles(600 + 64);
+    check("draw busy", draw_pending(slice, 1), "draw 1's coarse quad left before the read, so nothing held it");
+    apb_read(ADDR_STATUS, status);
+    check("draw busy", status[1] == 1'b1,
+          $sformatf("DRAW_BUSY %h 664 cycles after draw 1's last quad, which still waits for slice %0d",
+                    status[7:0], slice));
+
+    // The driver lets the core go and waits for the draw to clear before reprogramming it
+    if (status[1]) begin
+      core_setting[slice].hold_credits = 0;
+      reads = 0;
+      while (status[1] && reads < 200) begin
+        apb_read(ADDR_STATUS, status);
+        reads++;
+      end
+      check("draw busy", status[1] == 1'b0, $sformatf("DRAW_BUSY[1] still set after %0d reads", reads));
+    end
+    set_draw(1, 32'h00a);
+    core_setting[slice].hold_credits = 0;
+    close_tile(slice, 15, 15);
+    drain();
+    check_counters();
+  endtask
+
+  // The same stall with three partial 2x2 entries of draw 1 last. A FLUSH written after the
+  // rasterizer is done must send them, with the tile still open.
+  task automatic test_flush_queue();
+    int slice;
+    int tile_x;
+    int tile_y;
+    longint flushed_at;
+    logic [31:0] status;
+    slice = 2;
+    $display("PART flush_queue from cycle %0d", cycle);
+    quiet_inputs();
+    set_credits(1);
+    set_timeout(32);
+    set_draw(0, 32'h000);
+    set_draw(1, 32'h005);
+    drain();
+
+    core_setting[slice].hold_credits = 1;
+    open_draw0_tile(slice, 65, tile_x, tile_y);
+    for (int i = 0; i < 3; i++)
+      slice_stream[slice].push_back(make_quad(0, 0, 1, 4'h0, 2, tile_x, tile_y, 8 + 2 * i, 12, 16'hffff));
+    wait_sent(2000);
+    clk_cycles(600);
+    check("flush", model.slices[slice].open_entries() == 3,
+          $sformatf("%0d partial entries before FLUSH, expected 3", model.slices[slice].open_entries()));
+    flush();
+    flushed_at = cycle;
+    clk_cycles(64);
+    core_setting[slice].hold_credits = 0;
+    set_credits(4);
+
+    status = 32'h2;
+    while (status[1] && cycle - flushed_at < 6000) begin
+      clk_cycles(100);
+      apb_read(ADDR_STATUS, status);
+    end
+    check("flush", status[1] == 1'b0,
+          $sformatf("DRAW_BUSY[1] still set %0d cycles after FLUSH, with the tile open", cycle - flushed_at));
+    check("flush", model.slices[slice].pending.size() == 0,
+          $sformatf("%0d coarse quads of slice %0d not dispatched %0d cycles after FLUSH",
+                    model.slices[slice].pending.size(), slice, cycle - flushed_at));
+    close_tile(slice, 15, 15);
+    drain();
+    check_counters();
+  endtask
+
+  // A lone quad that opens and closes its own tile, so that its warp leaves at the tile end
+  task automatic lone_warp(int slice, int prim, output longint accepted_at);
+    int tile_x;
+    int tile_y;
+    longint quads_before;
+    int waited;
+    next_tile(slice, tile_x, tile_y);
+    tile_rates[slice].push_back(64'h0);
+    quads_before = accepted_quads[slice];
+    slice_stream[slice].push_back(make_quad(1, 1, 0, 4'h0, prim, tile_x, tile_y, 5, 6, 16'hffff));
+    waited = 0;
+    while (accepted_quads[slice] == quads_before && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    check("credits", waited < 200, $sformatf("lone quad of slice %0d not accepted", slice));
+    accepted_at = accept_cycle[slice];
+  endtask
+
+  task automatic wait_first_beats(int slice, int count, int limit);
+    int waited;
+    waited = 0;
+    while (first_beat_cycles[slice].size() < count && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    check("credits", first_beat_cycles[slice].size() >= count,
+          $sformatf("slice %0d sent %0d warps in %0d cycles, expected %0d", slice,
+                    first_beat_cycles[slice].size(), limit, count));
+  endtask
+
+  // CREDITS at 1 and a stray pulse one edge before, or at, the edge of the first warp's beat 0
+  // (edge N). The core keeps the real credit, so the second warp must wait for a pulse after N.
+  // Edge N is found from a first lone warp, whose beat 0 follows its quad by a fixed delay.
+  task automatic test_stray_credit();
+    int slice;
+    int offsets [2] = '{-1, 0};
+    longint accepted_at;
+    longint delay;
+    slice = 3;
+    $display("PART stray_credit from cycle %0d", cycle);
+    quiet_inputs();
+    word_mode = WORDS_ONE_PER_SLICE;
+    set_credits(1);
+    set_timeout(8);
+    set_draw(0, 32'h000);
+    drain();
+
+    first_beat_cycles[slice].delete();
+    lone_warp(slice, 30, accepted_at);
+    wait_first_beats(slice, 1, 400);
+    delay = (first_beat_cycles[slice].size() > 0) ? first_beat_cycles[slice][0] - accepted_at : 0;
+    drain();
+
+    foreach (offsets[i]) begin
+      longint stray_at;
+      longint edge_n;
+      longint credit_at;
+      string place;
+      place = (offsets[i] < 0) ? "N-1" : "N";
+      first_beat_cycles[slice].delete();
+      credit_cycles[slice].delete();
+      core_setting[slice].hold_credits = 1;
+      lone_warp(slice, 31 + i, accepted_at);
+      stray_at = accepted_at + delay + offsets[i];
+      check("credits", stray_at > cycle + 1, $sformatf("stray pulse for edge %s placed too late", place));
+      core_setting[slice].stray_credit_cycle = stray_at;
+      wait_first_beats(slice, 1, 400);
+      edge_n = (first_beat_cycles[slice].size() > 0) ? first_beat_cycles[slice][0] : -1;
+      check("credits", edge_n == accepted_at + delay,
+            $sformatf("lone warp's beat 0 %0d cycles after its quad, %0d before", edge_n - accepted_at, delay));
+
+      lone_warp(slice, 40 + i, accepted_at);
+      clk_cycles(200);
+      check("credits", credit_cycles[slice].size() == 1 && credit_cycles[slice][0] == edge_n + offsets[i],
+            $sformatf("stray pulse not seen alone at edge %s", place));
+      check("credits", first_beat_cycles[slice].size() == 1,
+            $sformatf("second warp sent %0d cycles after the first with CREDITS 1, a stray pulse at edge %s and the real credit held",
+                      (first_beat_cycles[slice].size() > 1) ? first_beat_cycles[slice][1] - edge_n : 0, place));
+
+      core_setting[slice].stray_credit_cycle = -1;
+      core_setting[slice].hold_credits = 0;
+      wait_first_beats(slice, 2, 400);
+      credit_at = -1;
+      for (int j = 0; j < credit_cycles[slice].size(); j++)
+        if (credit_at < 0 && credit_cycles[slice][j] > edge_n)
+          credit_at = credit_cycles[slice][j];
+      if (first_beat_cycles[slice].size() > 1)
+        check("credits", credit_at > edge_n && first_beat_cycles[slice][1] > credit_at,
+              $sformatf("second warp's beat 0 at edge N+%0d, ahead of any credit pulse after edge N",
+                        first_beat_cycles[slice][1] - edge_n));
+      drain();
+    end
+    check_counters();
+  endtask
+
+  // Handshake outputs at the first four clk edges after rst_n rises. The core side leaves
+  // reset at the second edge and wretK_ready rises from its own flop a cycle later.
+  task automatic test_reset_ready();
+    real fractions [5] = '{0.1, 0.3, 0.5, 0.7, 0.9};
+    $display("PART reset_ready from cycle %0d", cycle);
+    quiet_inputs();
+    set_credits(4);
+    set_timeout(16);
+    set_draw(0, 32'h000);
+    set_draw(1, 32'h005);
+    foreach (fractions[i]) begin
+      reset_traffic(1);
+      clk_cycles(20 + 9 * i);
+      core_reset(fractions[i], 4, 0, 0);
+      for (int count = 1; count <= 4; count++) begin
+        @(posedge clk);
+        for (int k = 0; k < 4; k++) begin
+          check("reset release", wret_ready[k] == (count == 4),
+                $sformatf("wret%0d_ready %b at clk edge %0d after rst_n rose at %.1f of the cycle", k,
+                          wret_ready[k], count, fractions[i]));
+          check("reset release", !disp_valid[k] && !ssel_valid[k],
+                $sformatf("disp%0d_valid %b, ssel%0d_valid %b at clk edge %0d after rst_n rose", k,
+                          disp_valid[k], k, ssel_valid[k], count));
+        end
+      end
+      reset_traffic(1);
+      drain();
+    end
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------
   // Run control
   // ---------------------------------------------------------------
 
@@ -1830,15 +2100,31 @@ module lqp_tb;
     case (test_name)
       "workload": test_workload();
       "rates": test_rates();
-      "backpressure": test_backpressure();
-      "map_rows": test_map_rows();
-      "reset": test_resets();
+      "backpressure": begin
+        test_backpressure();
+        test_stray_credit();
+      end
+      "map_rows": begin
+        test_map_rows();
+        test_draw_busy_queue();
+      end
+      "reset": begin
+        test_resets();
+        test_reset_ready();
+      end
       "timeout": test_timeout();
       "alias": test_alias();
       "coarse_rate": test_coarse();
       "overlap": test_overlap();
-      "flush": test_flush();
+      "flush": begin
+        test_flush();
+        test_flush_queue();
+      end
       "random": test_random();
+      "draw_busy_queue": test_draw_busy_queue();
+      "flush_queue": test_flush_queue();
+      "stray_credit": test_stray_credit();
+      "reset_ready": test_reset_ready();
       default: check("bench", 0, $sformatf("unknown test %s", test_name));
     endcase
     finish_run();
