@@ -185,10 +185,12 @@ Second review
      - A draw-table entry is rewritten while an old quad of that draw waits,
        and an APB write completes before ``clk`` uses it.
      - serious
-     - ``DRAW_BUSY`` and ``FLUSH`` let software drain a draw; a write
-       completes only once ``clk`` uses it.
-     - bench runs ``test=flush`` and ``test=map_rows`` (``DRAW_BUSY``);
-       pass
+     - ``DRAW_BUSY`` and ``FLUSH`` let software drain a draw, counting quads
+       in the top's queues and walking behind them; a write completes only
+       once ``clk`` uses it.
+     - bench runs ``test=flush`` and ``test=map_rows`` (``DRAW_BUSY``), and
+       their parts ``flush_queue`` and ``draw_busy_queue`` (a slice stalled
+       with quads in the top's queues); pass
 
 Final revision review
 ---------------------

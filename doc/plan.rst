@@ -219,6 +219,16 @@ therefore corrected to about 19,000 cells, which stays inside the
 specification's ceiling of 28,000. With 5,470 flops the top has 22 chains of
 its own, 21 on ``clk`` and one on ``pclk``.
 
+Layout adds the clock trees, repair buffers and above all hold buffers. The
+routed slice holds 32,874 standard cells (fill, decap and taps left out) and
+the routed top 37,186 of its own, 168,682 in all against the specification's
+about 110,000, and the final revision's slice holds 33,950 (172,988 in all).
+A slice has 5,893 hold buffers, of which 3,366 end at scan ``SI`` pins and
+1,333 at SRAM inputs, and the top has 8,955, of which 4,990 end at scan ``SI``
+pins. The scan connections run from flop to flop with no logic between, so at
+FF they need buffers wherever the capturing flop's clock comes late. The
+placed size is a miss.
+
 Timing budgets
 --------------
 
@@ -278,11 +288,14 @@ share. The top's clock tree brings each slice's ``clk`` pin in early by the
 slice's own insertion delay, so that registers on both sides of the boundary
 see the same mean arrival. Flat timing across the levels is the closing check.
 
-SRAM inputs need about 50 ps of hold at every corner. Rather than two to five
-hold buffers on each of a slice's 1,632 SRAM inputs, in front of pins that
-fill every M4 track, the SRAM clock pins are clocked about 40 ps before the
-registers around them. Their address and write data have hundreds of
-picoseconds of setup slack, and F2 gains the same 40 ps.
+SRAM inputs need about 50 ps of hold at every corner. To keep most of the hold
+buffers away from the 1,632 SRAM inputs of a slice, whose pins fill every M4
+track, the SRAM clock pins are clocked ahead of the registers around them. In
+the routed slice the lead is 19 to 40 ps at SS and 12 to 30 ps at FF. Their
+address and write data have hundreds of picoseconds of setup slack, and F2
+gains the same lead. The lead covers only part of the hold at FF, so hold
+repair still places 1,333 buffers whose chains end at SRAM inputs (1,965 in
+the final revision's slice).
 
 Scan and test
 -------------
