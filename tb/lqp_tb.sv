@@ -213,6 +213,8 @@ module lqp_tb;
   int  rast_gap_percent;
   int  rtex_gap_percent;
   bit  junk_fields;
+  logic [3:0] slot_mask;
+  int  idle_slot_draw;
   bit  rast_hold;
   int  word_lookahead;
   int  tiles_started [4];
@@ -402,7 +404,7 @@ module lqp_tb;
       slice = -1;
       if (word_mode == WORDS_ONE_PER_SLICE) begin
         slice = s;
-      end else if (chance(fill_percent)) begin
+      end else if (slot_mask[s] && chance(fill_percent)) begin
         int start;
         start = random_range(0, 3);
         for (int i = 0; i < 4; i++)
@@ -416,6 +418,9 @@ module lqp_tb;
           rate_queue_out.push_back(tile_rates[slice].pop_front());
         word[64 * s +: 64] = fine;
         any = 1;
+      end else if (idle_slot_draw >= 0) begin
+        word[64 * s +: 64] = {random32(), random32()} & ~64'h1;
+        word[64 * s + 3 +: 3] = 3'(idle_slot_draw);
       end else if (junk_fields) begin
         word[64 * s +: 64] = {random32(), random32()} & ~64'h1;
       end
@@ -440,6 +445,8 @@ module lqp_tb;
     rast_gap_percent = 0;
     rtex_gap_percent = 0;
     junk_fields = 0;
+    slot_mask = 4'hf;
+    idle_slot_draw = -1;
     rast_hold = 0;
     word_lookahead = 4;
     accepted_words = 0;
@@ -1821,6 +1828,19 @@ module lqp_tb;
     end
   end
 
+  // Empty slots that name the idle-slot draw, as taken by the block
+  longint idle_slots_taken;
+
+  initial
+    idle_slots_taken = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && judging && rast_valid && rast_ready && idle_slot_draw >= 0)
+      for (int s = 0; s < 4; s++)
+        if (!rast_data[64 * s] && rast_data[64 * s + 3 +: 3] == 3'(idle_slot_draw))
+          idle_slots_taken++;
+  end
+
   function automatic void quiet_inputs();
     default_cores();
     word_mode = WORDS_RANDOM;
@@ -2070,6 +2090,70 @@ module lqp_tb;
     check_counters();
   endtask
 
+  // Words with two quads of draws 0 and 1 and two empty slots that carry draw 7, with every
+  // pair of slots empty in turn. Draw 7 is never sent, so its DRAW_BUSY bit must read 0 at
+  // every STATUS read, while the words keep coming and after they stop.
+  task automatic test_draw_busy_idle();
+    logic [3:0] masks [4] = '{4'b0011, 4'b1100, 4'b0101, 4'b1010};
+    int unused_draw;
+    unused_draw = 7;
+    $display("PART draw_busy_idle from cycle %0d", cycle);
+    quiet_inputs();
+    set_credits(4);
+    set_timeout(16);
+    set_draw(0, 32'h000);
+    set_draw(1, 32'h005);
+    drain();
+    fresh_status(32'h100);
+
+    foreach (masks[m]) begin
+      longint start_cycle;
+      longint last_read;
+      longint widest_gap;
+      longint idle_slots;
+      int reads;
+      bit used_seen;
+      slot_mask = masks[m];
+      idle_slot_draw = unused_draw;
+      for (int t = 0; t < 2; t++)
+        for (int k = 0; k < 4; k++)
+          full_tile(k, (k + t) % 2, 4'h0, 64'h0);
+
+      // Read STATUS while the words flow
+      start_cycle = cycle;
+      last_read = cycle;
+      widest_gap = 0;
+      idle_slots = idle_slots_taken;
+      reads = 0;
+      used_seen = 0;
+      while ((stream_quads() > 0 || word_queue.size() > 0) && cycle - start_cycle < 20000) begin
+        logic [31:0] status;
+        clk_cycles(random_range(0, 12));
+        apb_read(ADDR_STATUS, status);
+        reads++;
+        if (cycle - last_read > widest_gap)
+          widest_gap = cycle - last_read;
+        last_read = cycle;
+        used_seen |= status[0] | status[1];
+        check("draw busy idle", status[unused_draw] == 1'b0,
+              $sformatf("DRAW_BUSY %b at read %0d with slots %b valid, draw %0d only in the empty slots",
+                        status[7:0], reads, masks[m], unused_draw));
+      end
+      idle_slots = idle_slots_taken - idle_slots;
+      check("draw busy idle", reads >= 20 && used_seen && idle_slots >= 500,
+            $sformatf("slots %b valid: %0d STATUS reads, draws 0 and 1 seen busy %0d, %0d empty slots of draw %0d taken",
+                      masks[m], reads, used_seen, idle_slots, unused_draw));
+      $display("  slots %b valid: %0d STATUS reads over %0d cycles, widest gap %0d cycles", masks[m], reads,
+               cycle - start_cycle, widest_gap);
+
+      slot_mask = 4'hf;
+      idle_slot_draw = -1;
+      drain();
+      fresh_status(32'h100);
+    end
+    check_counters();
+  endtask
+
   // ---------------------------------------------------------------
   // Run control
   // ---------------------------------------------------------------
@@ -2112,7 +2196,10 @@ module lqp_tb;
         test_resets();
         test_reset_ready();
       end
-      "timeout": test_timeout();
+      "timeout": begin
+        test_timeout();
+        test_draw_busy_idle();
+      end
       "alias": test_alias();
       "coarse_rate": test_coarse();
       "overlap": test_overlap();
@@ -2125,6 +2212,7 @@ module lqp_tb;
       "flush_queue": test_flush_queue();
       "stray_credit": test_stray_credit();
       "reset_ready": test_reset_ready();
+      "draw_busy_idle": test_draw_busy_idle();
       default: check("bench", 0, $sformatf("unknown test %s", test_name));
     endcase
     finish_run();
