@@ -265,7 +265,8 @@ its clock, because the release is synchronized in the block. The
 constraints bound each reset from its pin to its synchronizer to 1 ns, with no
 hold check. After ``rst_n`` the block takes a fresh copy of the configuration
 from the APB side, so ``rast_ready`` and ``rtex_ready`` stay 0 for up to
-200 ns after release.
+200 ns after release. Each ``wretK_ready`` rises on the third ``clk`` edge
+after the release.
 
 Modes and test
 --------------

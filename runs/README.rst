@@ -410,6 +410,42 @@ Synthesis runs are in ``synthesis.rst``.
      - 
      - 
      - IR drop 5.28% VDD, 5.19% VSS (tool row)
+   * - `repair-1 <repairs.rst>`_
+     - repaired RTL, commit 3b1a2fb, both revisions
+     - all four levels to GDS (layout estimates; sign-off figures in repair-2)
+     - +3.1 (slice), +83.7 (top)
+     - 0.000
+     - -3.1 (slice, ECO estimate; sign-off +3.3)
+     - 1 edge, 0 tracks (slice)
+     - 0
+     - 18,142 (49.5%), placed 32,874 (slice); placed 37,186 (top)
+   * - `repair-2 <repairs.rst>`_
+     - repair-1's layouts, ``make -j2 signoff`` on commit 5a2c969
+     - whole sign-off of both slices and the base top, own checks of the base
+     - +4.2 (slice), +91.9 (top)
+     - 0.000
+     - +3.3 (slice), +9.2 (top)
+     - 
+     - 0
+     - slices SIGNOFF PASS; top open on ir (tool row) and mutants 25 of 30
+   * - `top-28 <repairs.rst>`_
+     - commit dcbe9c0
+     - sign-off's function checks of the base top
+     - 
+     - 
+     - 
+     - 
+     - 
+     - mutants 25 of 30, survivor 14 new
+   * - `top-29 <repairs.rst>`_
+     - commit 56bef53
+     - sign-off's function checks of the base top
+     - 
+     - 
+     - 
+     - 
+     - 
+     - mutants 26 of 30, control 19 of 20
    * - `top-power <top_power.rst>`_
      - committed RTL
      - floorplan

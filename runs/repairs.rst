@@ -1,0 +1,164 @@
+Repairs: queued draws, FLUSH, credit pulses and the ready release
+==================================================================
+
+Four faults were mended in the RTL of both revisions, and both revisions were
+laid out again from synthesis in the frozen outlines and pins:
+
+* ``DRAW_BUSY`` counted no quad in the top's input stage, rate unit or
+  distributor, so a stalled slice could leave quads of a draw there while the
+  draw read idle. The top now counts each draw's quads from the input stage's
+  fire to the slices' take and adds the draws of the words still held.
+* A ``FLUSH`` walked only the entries that existed when its pulse landed. The
+  pulse now travels behind the quads: the input stage counts down its held
+  words, the distributor the quads it held for each slice, and the
+  partial-quad buffer the quads in its own input stages, before the walk.
+* A credit pulse sampled at the edge that started a warp, or at the edge that
+  sampled its beat 0, counted for that warp. A pulse now counts only for a
+  warp whose beat 0 was sampled at an earlier edge.
+* ``wret_ready`` and the slice's ``fq_ready`` were gated by ``rst_n`` behind
+  flops that let the release reach the pins in its own cycle, which the reset
+  exceptions declared false. Both copies of each ready now reset to 0.
+
+Testbench before and after
+--------------------------
+
+The testbench gained four parts, each run at the end of a run of the list
+(``tb/README.rst``). On the RTL before the repairs (commit c65f91c) each part
+failed, in the base and the final revision alike:
+
+.. code-block:: text
+
+   [draw busy] DRAW_BUSY 01 664 cycles after draw 1's last quad, which still waits for slice 1
+   [flush] DRAW_BUSY[1] still set 6085 cycles after FLUSH, with the tile open
+   [credits] slice 3 warp sent with 1 outstanding and CREDITS 1
+   [reset release] wret0_ready 1 at clk edge 3 after rst_n rose at 0.1 of the cycle
+
+With the repairs (commit dcbe9c0) sign-off's bench check passed all twelve
+runs at both tops, with the four parts inside them, and every earlier run
+passed on the repaired RTL before the parts were added.
+
+Repair-1: layouts of both revisions
+-----------------------------------
+
+Repair-1 is ``make -j2 final-top layout-final-top`` on a clean checkout of
+commit 3b1a2fb into an empty build folder. It took 8 minutes for all four
+layouts. The router left no DRC marker at any level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells placed (fill, decap, taps left out)
+     - hold buffers
+     - ECO estimate, setup / hold (ps)
+     - overflow
+   * - base slice
+     - 32,874
+     - 5,893
+     - +3.1 / -3.1
+     - 1 edge, 0 tracks
+   * - final slice
+     - 33,950
+     - 6,266
+     - +4.8 / +1.2
+     - 0
+   * - base top
+     - 37,186
+     - 8,955
+     - +83.7 / +8.9
+     - 0
+   * - final top
+     - 37,188
+     - 8,957
+     - +63.7 / +8.9
+     - 0
+
+The ECO's own estimate left one hold miss in the base slice, -3.1 ps at FF
+from ``wret_valid`` to ``u_expander.return_valid``, whose flop hangs on a late
+leaf of the tree. The path has 3.2 ps of setup slack at SS, and a hold buffer
+costs about three times its hold gain in setup there, so the ECO could not
+mend it. Sign-off times the same layout with its own extraction and read hold
+met at every corner (worst +3.3 ps, below), as the ECO's notes lead us to
+expect (its estimate reads hold at FF 0.6 to 2.5 ps worse than sign-off on
+earlier slices). The layout was kept.
+
+A first whole sign-off of the base slice on this commit, with the testbench
+of the time, failed only on the open row of the goal that the limits had
+renamed and on the record of figures, which the changed layout had moved. The
+final slice's first sign-off was stopped before its end, when repair-2 took
+over.
+
+Top-28 and top-29: the tops' mutants with the new testbench
+-----------------------------------------------------------
+
+Top-28 is ``signoff run signoff/lqp_top.toml --only
+lock,design,bench,coverage,mutants`` on commit dcbe9c0, the function checks
+that CI runs. The repaired RTL changed the draw, and the all draw caught 25
+of 30 again, with survivors 5, 9, 14, 20 and 30. Survivor 14 was new: in
+``lqp_queue_busy`` it marks busy the draw of slot ``s`` XOR 2 for a quad in
+slot ``s``, which no run could see, because no run named a draw only in the
+empty slots of a word. The testbench part ``draw_busy_idle`` (commit 56bef53)
+sends such words and requires ``DRAW_BUSY`` of the unnamed draw to stay 0. On
+a mutated copy of the RTL it failed with
+
+.. code-block:: text
+
+   ERROR cycle 10317 [draw busy idle] DRAW_BUSY 10000011 at read 3 with slots 0011 valid, draw 7 only in the empty slots
+
+and top-29, the same function checks on commit 56bef53, caught it:
+
+.. code-block:: text
+
+   all: 86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent, 1 set aside)
+   control: 95 % (at least 70), 19 of 20 caught (2 others proved equivalent)
+
+So the tops' open mutants rows are removed. The four survivors of the all
+draw are the ones of release-4 under new numbers, with the causes given
+there: 5 (a queue slot's clock gate on the inverted clock, seen only with
+``test_mode`` at 1), 9 (``cfg_live`` held at 1 in the flush capture, which
+adds a flush into empty buffers after ``rst_n`` alone), 20 (the APB reset
+bypass's inverted ``test_mode`` held at 1, seen only from a power-up state)
+and 30 (bit 28 of a product that is at most 60). Control survivor 102 stops
+the distributor's flush countdown for slice 0 alone, and only slice 2 is
+stalled with queued quads when the part ``flush_queue`` writes ``FLUSH``.
+
+In repair-2 the slices' draws passed their bars with these survivors, which
+no run catches yet: in the base slice 17, 23, 27 and 30 of the all draw (the
+overlap footprint at a rate field of 3, and the entry count), and 92, 94, 98,
+100 (the partial-quad buffer's wait for its input stages on a flush) and 108
+(the reset of the registered credit pulse) of the control draw; in the final
+slice 20, 26 and 30 of the all draw and 92, 94, 100 and 108 of the control
+draw.
+
+Repair-2: sign-off of both revisions
+------------------------------------
+
+Repair-2 is ``make -j2 signoff SIGNOFF_FLAGS="--record -j 5"`` on commit
+5a2c969 in the checkout and build folder of repair-1, whose layout inputs
+equal 5a2c969's, so no layout step ran again. It started at 00:43 UTC.
+
+.. code-block:: text
+
+   SIGNOFF PASS lqp_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS lqp_slice-final: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN lqp_top (not signed off): 27 passed; open: mutants, ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+These are the first SIGNOFF PASS verdicts of the project. The limits now name
+the goal ``die_width_um``, which sign-off measures, and with it the tops'
+levels check passes. The base top read setup +91.9 ps and hold +9.2 ps, and
+its IR rows read 5.7183% VDD and 5.6224% VSS, release-4's drops within
+0.0003%, so they stay tool rows. Its mutants were 25 of 30 with the
+testbench of commit 5a2c969, as in top-28. Sign-off's proof of the
+survivors was stopped by the out-of-memory killer (yosys at 15.5 GB), while
+the final slice's sign-off and testbench builds shared the machine, so it
+replaced none of them.
+
+The base revision's own checks ran after the top's sign-off. Flat timing met
+with setup +42.9 ps at SS (inside the slices) and hold +8.7 ps at FF, all 29
+slice and 138 top chains shifted, the four-state reset simulations passed on
+the RTL and the synthesized and routed netlists of both levels, and each bad
+input failed as it should. Only the target checks failed, on the IR split
+(6.07% VDD against 3%, from sign-off's tool row) and on the placed size.
+
+The final top's sign-off started after the base top's, on the lock, and had
+not finished when this record was written.

@@ -4,55 +4,59 @@ Ludwigite-QP is the variable-rate shading quad packer of a mobile GPU's pixel fr
 
 ![The routed top: four slices in a row along the south edge, the rate SRAMs and top logic in the north strip](doc/pictures/top_routed.png)
 
-**Release 1.0.1: not signed off.** Release 1.0.1 is the tag `v1.0.1` on commit 60cd13d. One `make -j2 signoff SIGNOFF_FLAGS="--record -j 5"` from a clean checkout of that commit into an empty build folder (run release-4) built both revisions from synthesis to GDS, signed off all four levels and ran the own checks of both revisions in one go, with no step run again by hand. All four levels came out SIGNOFF OPEN, so nothing is signed off. Each open item is listed in `signoff/pending` with its figure and cause: the locked goal `width_um`, which names a figure that sign-off does not measure (all four levels, and the tops' levels check with it), sign-off's static IR drop at the tops (a tool row, with our own grid analysis in its place) and the IR split that reads it, and the tops' mutants, 25 of 30 against a bar of 26, after four attempts. Commits after 60cd13d change documents, run records and the open rows only. Release 1.0.1 has the layouts of release 1.0 (the tag `v1.0` on commit 3701955, run release-2) byte for byte and the same figures, with two differences: the testbench step of commit 5d441c2 catches the control mutant that survived release 1.0 at both tops, and the make target has the two tops' sign-offs take turns on a lock, because release 1.0's base top sign-off was stopped by the out-of-memory killer and had to be run again by hand. Release-1 (commit 5f0fbef) and release-3 (commit 6a07e5b) gave the same figures but did not finish the final top's sign-off before their records were written.
+**Current state: slices signed off, tops open.** The head of `main` carries four repairs of the RTL in both revisions: `DRAW_BUSY` counts the quads in the top's queues, `FLUSH` walks behind the quads sent before it, a credit pulse counts only for a warp whose beat 0 was sampled at an earlier edge, and the ready outputs rise from flops that reset to 0. Both revisions were laid out again from synthesis in the same outlines, pins, grid and SRAM placement (run repair-1, commit 3b1a2fb) and signed off by `make -j2 signoff SIGNOFF_FLAGS="--record -j 5"` on commit 5a2c969 over those layouts (run repair-2; the layout inputs of the two commits are equal). In repair-2 both slices gave **SIGNOFF PASS**. The base top came out SIGNOFF OPEN on two items, sign-off's static IR drop (a tool row) and the mutants, 25 of 30 against a bar of 26 with the testbench of that commit. The testbench part added in commit 56bef53 catches a sixth mutant, 26 of 30, in a function-only run of the same sign-off (top-29), so the mutants row is closed in `signoff/pending`. The final top's sign-off was still running when these figures were written, so its verdict on the repaired RTL is open. No release has been made of the repaired RTL. The last release is 1.0.1 (tag `v1.0.1`, commit 60cd13d, run release-4), which is not signed off and predates the repairs. The run records are in `runs/repairs.rst`.
 
 The final revision adds the cross-primitive quad merge (interface specification, section Cross-primitive merge) in the base revision's outline, pins, grid and SRAM placement, as an ECO on the base revision's databases.
 
 ## Targets
 
-Figures are from release-4 on commit 60cd13d (release 1.0.1) unless the last column names another source. Timing is at SS (0.63 V, 100 C) with 5% OCV and 35 ps of setup uncertainty; hold is the worst of the three corners. Figures through an SRAM, the slice's timing models at SS and FF and the tops' IR drop rest on typical-only SRAM views or the slice abstract, and are estimates.
+Figures are from repair-1 (layouts of commit 3b1a2fb) and repair-2 (sign-off on commit 5a2c969) unless the last column names another source. Timing is at SS (0.63 V, 100 C) with 5% OCV and 35 ps of setup uncertainty; hold is the worst of the three corners. Figures through an SRAM, the slice's timing models at SS and FF and the tops' IR drop rest on typical-only SRAM views or the slice abstract, and are estimates. Where the final revision's column says "not run", the final top's sign-off of the repaired RTL had not finished.
 
 | target | specification | base revision | final revision | source |
 |---|---|---|---|---|
-| sign-off, slice | SIGNOFF PASS | OPEN, 27 checks passed, open only on the goal `width_um` | OPEN, 28 checks passed (frozen included), open only on `width_um` | release-4 |
-| sign-off, top | SIGNOFF PASS | OPEN, 25 checks passed, DRC, LVS and routing clean; open: mutants, ir (tool row), levels, goals | OPEN, 26 checks passed (frozen with its logic kind, DRC, LVS, equivalence and routing among them); open: mutants, ir (tool row), levels, goals | release-4 |
-| core clock, slice | 1.111 ns, setup and hold at SS, TT and FF | setup +3.4 ps, hold +0.8 ps | setup +2.7 ps, hold +2.0 ps | release-4, slice sign-off |
-| core clock, top | 1.111 ns | setup +24.9 ps, hold +6.8 ps, both modes | setup +24.9 ps, hold +6.8 ps, both modes | release-4, top sign-off |
-| core clock, flat | 1.111 ns at SS and FF, both modes | met: setup +7.9 ps (inside the slice), hold +6.7 ps at FF; design review R11 pairs +115.1 ps and more | met: setup +13.9 ps (inside the slice), hold +6.7 ps at FF; R11 pairs +133.1 ps and more | release-4, flat timing |
-| port skew, clock slew | 55.6 ps at port registers, 60 ps | port skew 38.0 ps (worst corner), clock slew 33.5 ps | port skew 38.0 ps, clock slew 33.5 ps | release-4 |
-| APB clock, shift mode | 10 ns | met | met | release-4 |
-| outline and pins | frozen for the final revision | slice 166.32 x 109.08 um, top 725.28 x 181.44 um (4.00:1) | the same: outline, 394 slice and 1,513 top pins, grid, SRAMs and slices as in the base | release-4, sign-off frozen check and our frozen comparison |
-| throughput | 1,000 coarse quads per slice per 1,000 cycles | 1,000, a warp every 8 cycles | 1,000 | bench `test=workload` |
+| sign-off, slice | SIGNOFF PASS | **PASS**, 28 checks passed | **PASS**, 29 checks passed (frozen included) | repair-2 |
+| sign-off, top | SIGNOFF PASS | OPEN, 27 checks passed (levels, DRC, LVS and routing among them); open: ir (tool row), mutants (25 of 30; 26 of 30 with commit 56bef53's testbench, top-29) | not run on the repaired RTL | repair-2, top-29 |
+| core clock, slice | 1.111 ns, setup and hold at SS, TT and FF | setup +4.2 ps, hold +3.3 ps | setup +4.8 ps, hold +3.6 ps | repair-2, slice sign-off |
+| core clock, top | 1.111 ns | setup +91.9 ps, hold +9.2 ps, both modes | not run | repair-2, top sign-off |
+| core clock, flat | 1.111 ns at SS and FF, both modes | met: setup +42.9 ps (inside the slice), hold +8.7 ps at FF | not run | repair-2, flat timing |
+| port skew, clock slew | 55.6 ps at port registers, 60 ps | port skew 27.7 ps (top, FF), clock slew 32.6 ps | slice port skew 10.2 ps, clock slew 32.0 ps | repair-2 |
+| APB clock, shift mode | 10 ns | met | not run | repair-2 |
+| outline and pins | frozen for the final revision | slice 166.32 x 109.08 um, top 725.28 x 181.44 um (4.00:1) | the same; the final slice passes sign-off's frozen check | repair-2 |
+| throughput | 1,000 coarse quads per slice per 1,000 cycles | 1,000, a warp every 8 cycles | 1,000 | bench `test=workload`, repair-2 |
 | lane occupancy, mixed primitives | higher with the merge | 0.523 | 0.579 with the merge on (0.523 off) | bench `merge_all` |
-| slice size | about 24,000 cells, final about 8% more | 23,921 cells, 7,141 flops | 24,298 cells (+1.6%), 7,150 flops | synthesis |
-| top size | about 14,000 cells of its own | 18,586 logic cells, 5,470 flops | the base top's netlist with the ECO's buffers | synthesis |
-| slice utilization | 50% at RTL freeze, about 54% final | 50.0% | 49.3% (the merge came out at 1.6% of the cells, not 8%) | own check |
+| slice size | about 24,000 cells, final about 8% more | 23,770 cells, 7,145 flops | 24,042 cells (+1.1%), 7,154 flops | synthesis, repair-1 |
+| top size | about 14,000 cells of its own | 19,537 logic cells, 5,598 flops | the base top's netlist | synthesis, repair-1 |
+| placed size | about 110,000 placed cells | **miss**: slice 32,874, top 37,186 of its own, 168,682 in all; mostly hold buffers (5,893 a slice, 8,955 in the top, over half of them on scan SI pins) | **miss**: slice 33,950, top 37,188, 172,988 in all | own check `placed-size`, repair-1 |
+| slice utilization | 50% at RTL freeze, about 54% final | 49.5% | 50.6% | own check, repair-1 |
 | channels between slices | at most 12 um | 12.00 um | the same | own check |
 | routing layers | slice M1 to M6, top M1 to M7 | as specified | as specified | own check, sign-off |
-| SLVT share | at most 32% of cells | slice 3.9%, top 4.4% | slice 4.5%, top 4.4% | own check |
-| scan chains | at most 300 flops, inside each slice | slice 29 (longest 247), top 22 of its own; all chains shift | the same chain counts; all 29 and 138 chains shift | own checks, release-4 |
-| reset | no control output unknown after reset | none | none, netlists of both levels | four-state reset simulation, release-4 |
-| static IR drop, slice | 0.5% | 0.35% VDD | 0.35% VDD | slice sign-off |
-| static IR drop, top | 2.5% | sign-off 5.72% VDD, 5.62% VSS (tool row); our grid analysis 1.54% VDD, 1.53% VSS | sign-off 5.28% VDD, 5.19% VSS with each slice at its own 86.8 mW (tool row, same cause) | release-4, top-15 (`make power-top`) |
-| power | (estimate) | slice 86.7 mW, top 394.5 mW with each slice at 94 mW | slice 86.8 mW, top 365.5 mW with each slice at that power | sign-off, at TT |
-| coverage | 90% of lines and branches | 100% at both levels | 100% at both levels | release-4 |
-| mutants | 85% caught | slice 90%; top 25 of 30 (83%), control 20 of 20 | slice 90%; top 25 of 30 (83%), the same survivors, control 20 of 20 | release-4; the proof attempt release-2-mutants; top-24 and top-25 (the same survivors with `test_mode` also held at 0) |
+| SLVT share | at most 32% of cells | slice 4.0%, top 3.2% | slice 4.3%, top 3.2% | own check |
+| scan chains | at most 300 flops, inside each slice | slice 29 (longest 247), top 22 of its own (longest 259); all 29 and 138 chains shift | the same chain counts | own checks, repair-2 |
+| reset | no control output unknown after reset | none, RTL and netlists of both levels | not run on the repaired RTL | four-state reset simulation, repair-2 |
+| static IR drop, slice | 0.5% | 0.35% VDD | 0.38% VDD | slice sign-off |
+| static IR drop, top | 2.5% | sign-off 5.72% VDD, 5.62% VSS (tool row); our grid analysis 1.54% VDD, 1.53% VSS | not run on the repaired RTL (5.28% VDD in release-4, tool row) | repair-2, top-15 (`make power-top`) |
+| power | (estimate) | slice 86.7 mW, top 394.6 mW with each slice at 94 mW | slice 86.7 mW | sign-off, at TT |
+| coverage | 90% of lines and branches | 100% at both levels | slice 99.7% of lines and branches | repair-2 |
+| mutants | 85% caught | slice 86.7%; top 83.3% in repair-2, 86.7% (26 of 30) with commit 56bef53's testbench; control 95% | slice 90%; top not run | repair-2, top-29 |
 
 ## What is closed and what is open
 
 Closed:
 
 - The specification, the design plan and its review, the whole RTL with its testbench, and the workload at 1,000 quads per 1,000 cycles.
-- The base revision at both levels through GDS, with every sign-off check passed but the open rows below. The top's input-stage clock, its grid, the listing items, the test-control slew and the own checks are closed (`runs/top_closure.rst`).
-- The final revision: the merge specified and reviewed (design review F1 to F3), the RTL and testbench patches in `eco/final`, the slice laid out in the base floorplan and the top as an ECO on the base top, both signed off on every check but the open rows below, with outline, pins, grid and SRAM placement equal to the base (`runs/final_revision.rst`).
-- Control mutant 103 (a slice's timeout event register left out of reset, 104 in the final top) survived release-2. The reset run's timeout sweep spread its four lone quads over random words, so a slice could miss the reset in the cycle after its timeout. Commit 5d441c2 sends them in one word, and sign-off's mutant runs on that commit catch 103 and 104: the control draw is 20 of 20 at both tops (CI dry run and a function-only run of the final revision, `runs/final_revision.rst`), and release-4 caught both in the whole sign-offs of both tops (release-3 caught 103 in the base top's). The all draw is unchanged.
-- The hand-off targets of both revisions (`make handoff`, `make handoff-final`), the integration notes (`doc/integration.rst`) and the revision notes from release-4 (`doc/revision_base.rst`, `doc/revision_final.rst`).
+- The repairs of `DRAW_BUSY`, `FLUSH`, credit pulses and the ready release, each with a testbench part that failed on the RTL before it and passes after it in both revisions (`tb/README.rst`, `runs/repairs.rst`).
+- Both slices: laid out again and signed off, SIGNOFF PASS in repair-2.
+- The base top: laid out again, every sign-off check passed in repair-2 but the two below, with flat timing, scan shift, the four-state reset simulations and the other own checks passed.
+- The final revision: the merge specified and reviewed (design review F1 to F3), the RTL and testbench patches in `eco/final`, the slice laid out in the base floorplan (SIGNOFF PASS) and the top as an ECO on the base top.
+- The hand-off targets of both revisions (`make handoff`, `make handoff-final`) and the integration notes (`doc/integration.rst`).
 
 Open (each with its figure in `signoff/pending`):
 
-- The locked goal `width_um` names a figure that sign-off does not measure (it reports `die_width_um`, which matches the outline), so no level can give SIGNOFF PASS, and each top's levels check is open with its slice. The lock needs the goal renamed. This is a limit that misstates the requirements, and the project cannot change it.
-- Sign-off's static drop at the tops reads 5.72% VDD, 5.62% VSS against 2.5% (final top 5.28% and 5.19%). Sign-off feeds each slice's current into the middle of its full-width M6 pin shapes; with the pins described in pieces the same layout reads 1.00%. The row is a `tool:` row, tried again with sign-off 1.6d in release-2, release-3 and release-4, in ir-only runs of both tops (top-20 and top-21 on release-2's layouts, top-22, top-23, top-26 and top-27 on release-4's) and in whole runs on release-4's layouts (top-24, top-25), and our own grid analysis (`make power-top`, 1.54%) stands in. Our IR split checks of both revisions read sign-off's figure, so they fail too.
-- The tops' mutants: 25 of 30 against a bar of 26 at both tops, which share RTL and bench. None of the five survivors has a port sequence for which the specification gives an outcome, and sign-off's own proof, run with the memory to itself, replaced none of them (release-2-mutants). A configuration that also held `test_mode` at 0 in sign-off's functional comparison, as the design plan's `func` mode does, so that sign-off's rule for a survivor that shows only as a clock gate's test pin rises could apply, left the same five at both tops (top-24 and top-25, whole runs on release-4's layouts), and was not kept. The row lists the four attempts.
+- Sign-off's static drop at the tops reads 5.72% VDD, 5.62% VSS against 2.5% (final top 5.28% and 5.19% in release-4). Sign-off feeds each slice's current into the middle of its full-width M6 pin shapes; with the pins described in pieces the same layout reads 1.00%. The row is a `tool:` row, read again in repair-2 on the new layout, and our own grid analysis (`make power-top`, 1.54%) stands in. Our IR split checks of both revisions read sign-off's figure, so they fail too.
+- The base top's whole sign-off on the head commit, whose testbench closes the mutants row, and the final top's whole sign-off on the repaired RTL have not been run to their end. The next clean `make signoff` of the head commit is the run to do.
+- The placed size: 168,682 cells against about 110,000, a miss, listed with its cause (design plan, section Sizing).
+- Surviving mutants that no test catches yet (the draws pass their bars): at the tops 5, 9, 20 and 30 of the all draw and control mutant 102 (a slice flush countdown in the distributor), and in the slices the survivors listed in `runs/repairs.rst`.
+- The final revision's notes (`doc/revision_final.rst`) still describe release-4's layouts. The base revision's notes are from repair-2.
 
 ## Documents
 
