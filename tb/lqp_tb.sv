@@ -1917,49 +1917,74 @@ module lqp_tb;
     check_counters();
   endtask
 
-  // The same stall with three partial 2x2 entries of draw 1 last. A FLUSH written after the
-  // rasterizer is done must send them, with the tile still open.
+  // The same stall with three partial 2x2 entries of draw 1 last, first in slice 2 alone and
+  // then in all four slices at once. The last quads of each held slice still wait in the top's
+  // queues when FLUSH is written, so each slice's walk must follow them in, with the tiles open.
   task automatic test_flush_queue();
-    int slice;
-    int tile_x;
-    int tile_y;
-    longint flushed_at;
-    logic [31:0] status;
-    slice = 2;
+    logic [3:0] held_rounds [2] = '{4'b0100, 4'b1111};
     $display("PART flush_queue from cycle %0d", cycle);
     quiet_inputs();
-    set_credits(1);
     set_timeout(32);
     set_draw(0, 32'h000);
     set_draw(1, 32'h005);
-    drain();
 
-    core_setting[slice].hold_credits = 1;
-    open_draw0_tile(slice, 65, tile_x, tile_y);
-    for (int i = 0; i < 3; i++)
-      slice_stream[slice].push_back(make_quad(0, 0, 1, 4'h0, 2, tile_x, tile_y, 8 + 2 * i, 12, 16'hffff));
-    wait_sent(2000);
-    clk_cycles(600);
-    check("flush", model.slices[slice].open_entries() == 3,
-          $sformatf("%0d partial entries before FLUSH, expected 3", model.slices[slice].open_entries()));
-    flush();
-    flushed_at = cycle;
-    clk_cycles(64);
-    core_setting[slice].hold_credits = 0;
-    set_credits(4);
+    foreach (held_rounds[r]) begin
+      logic [3:0] held;
+      longint flushed_at;
+      logic [31:0] status;
+      int lead_quads;
+      held = held_rounds[r];
+      set_credits(1);
+      drain();
 
-    status = 32'h2;
-    while (status[1] && cycle - flushed_at < 6000) begin
-      clk_cycles(100);
-      apb_read(ADDR_STATUS, status);
+      // With all four held, each word carries one quad of every slice, so the input stage's
+      // words hold fewer quads of each. 50 quads of draw 0 leave the last 11 of every slice
+      // in the top (full distributor queue and one word), against 26 of slice 2 alone with 65.
+      word_mode = (held == 4'b1111) ? WORDS_ONE_PER_SLICE : WORDS_RANDOM;
+      lead_quads = (held == 4'b1111) ? 50 : 65;
+      for (int k = 0; k < 4; k++)
+        if (held[k]) begin
+          int tile_x;
+          int tile_y;
+          core_setting[k].hold_credits = 1;
+          open_draw0_tile(k, lead_quads, tile_x, tile_y);
+          for (int i = 0; i < 3; i++)
+            slice_stream[k].push_back(make_quad(0, 0, 1, 4'h0, 2, tile_x, tile_y, 8 + 2 * i, 12, 16'hffff));
+        end
+      wait_sent(2000);
+      clk_cycles(600);
+      for (int k = 0; k < 4; k++)
+        if (held[k])
+          check("flush", model.slices[k].open_entries() == 3,
+                $sformatf("slice %0d has %0d partial entries before FLUSH, expected 3", k,
+                          model.slices[k].open_entries()));
+
+      // FLUSH, then release
+      flush();
+      flushed_at = cycle;
+      clk_cycles(64);
+      for (int k = 0; k < 4; k++)
+        core_setting[k].hold_credits = 0;
+      set_credits(4);
+
+      status = 32'h2;
+      while (status[1] && cycle - flushed_at < 6000) begin
+        clk_cycles(100);
+        apb_read(ADDR_STATUS, status);
+      end
+      check("flush", status[1] == 1'b0,
+            $sformatf("DRAW_BUSY[1] still set %0d cycles after FLUSH, with slices %b held and their tiles open",
+                      cycle - flushed_at, held));
+      for (int k = 0; k < 4; k++)
+        if (held[k])
+          check("flush", model.slices[k].pending.size() == 0,
+                $sformatf("%0d coarse quads of slice %0d not dispatched %0d cycles after FLUSH, with slices %b held",
+                          model.slices[k].pending.size(), k, cycle - flushed_at, held));
+
+      for (int k = 0; k < 4; k++)
+        close_tile(k, 15, 15);
+      drain();
     end
-    check("flush", status[1] == 1'b0,
-          $sformatf("DRAW_BUSY[1] still set %0d cycles after FLUSH, with the tile open", cycle - flushed_at));
-    check("flush", model.slices[slice].pending.size() == 0,
-          $sformatf("%0d coarse quads of slice %0d not dispatched %0d cycles after FLUSH",
-                    model.slices[slice].pending.size(), slice, cycle - flushed_at));
-    close_tile(slice, 15, 15);
-    drain();
     check_counters();
   endtask
 
