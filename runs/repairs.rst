@@ -122,6 +122,28 @@ and 30 (bit 28 of a product that is at most 60). Control survivor 102 stops
 the distributor's flush countdown for slice 0 alone, and only slice 2 is
 stalled with queued quads when the part ``flush_queue`` writes ``FLUSH``.
 
+The part ``flush_queue`` (commit 9942183) now also holds all four slices at
+once with quads queued in the top when ``FLUSH`` is written. On a mutated copy
+of the RTL whose distributor never counts down slice 0's queued quads it
+failed with
+
+.. code-block:: text
+
+   ERROR cycle 18778 [flush] 3 coarse quads of slice 0 not dispatched 6085 cycles after FLUSH, with slices 1111 held
+
+The testbench cannot see into the design, so that quads still wait in the
+top at the ``FLUSH`` was checked only once, in a copy that printed the
+queue counts (11 a slice in the new round). A CI dry run of commit 9942183
+caught control mutant 102 with it: the tops' draws came out at 26 of 30 and
+20 of 20.
+
+Survivor 100 of the slices' control draw holds the partial-quad buffer's wait
+flag at 0, so a flush pulse that finds quads in the slice's input stages is
+lost. The part does not catch it, because the top sends a slice its pulse
+only after the slice has taken the last queued quad, and by the time the
+pulse reaches the buffer that quad has usually entered it. The wait matters
+only when the buffer itself stalls at that moment, which no run arranges.
+
 In repair-2 the slices' draws passed their bars with these survivors, which
 no run catches yet: in the base slice 17, 23, 27 and 30 of the all draw (the
 overlap footprint at a rate field of 3, and the entry count), and 92, 94, 98,
@@ -159,6 +181,12 @@ slice and 138 top chains shifted, the four-state reset simulations passed on
 the RTL and the synthesized and routed netlists of both levels, and each bad
 input failed as it should. Only the target checks failed, on the IR split
 (6.07% VDD against 3%, from sign-off's tool row) and on the placed size.
+
+For a few minutes at 02:32 UTC, during repair-2, ``/dev/null`` on the
+machine was replaced by a link to a project script, through a mistaken
+command in a testbench session, and then made again as the device. The base
+top's DRC and the final slice's last checks were running at the time. Both
+were run again afterwards into folders of their own (below).
 
 The final top's sign-off started after the base top's, on the lock, and had
 not finished when this record was written.

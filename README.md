@@ -55,7 +55,7 @@ Open (each with its figure in `signoff/pending`):
 - Sign-off's static drop at the tops reads 5.72% VDD, 5.62% VSS against 2.5% (final top 5.28% and 5.19% in release-4). Sign-off feeds each slice's current into the middle of its full-width M6 pin shapes; with the pins described in pieces the same layout reads 1.00%. The row is a `tool:` row, read again in repair-2 on the new layout, and our own grid analysis (`make power-top`, 1.54%) stands in. Our IR split checks of both revisions read sign-off's figure, so they fail too.
 - The base top's whole sign-off on the head commit, whose testbench closes the mutants row, and the final top's whole sign-off on the repaired RTL have not been run to their end. The next clean `make signoff` of the head commit is the run to do.
 - The placed size: 168,682 cells against about 110,000, a miss, listed with its cause (design plan, section Sizing).
-- Surviving mutants that no test catches yet (the draws pass their bars): at the tops 5, 9, 20 and 30 of the all draw and control mutant 102 (a slice flush countdown in the distributor), and in the slices the survivors listed in `runs/repairs.rst`.
+- Surviving mutants that no test catches yet (the draws pass their bars): at the tops 5, 9, 20 and 30 of the all draw, and in the slices the survivors listed in `runs/repairs.rst`. Control mutant 102 of the tops (a slice's flush countdown in the distributor) is caught since commit 9942183 (20 of 20 in the CI dry run of that commit).
 - The final revision's notes (`doc/revision_final.rst`) still describe release-4's layouts. The base revision's notes are from repair-2.
 
 ## Documents
