@@ -185,8 +185,13 @@ input failed as it should. Only the target checks failed, on the IR split
 For a few minutes at 02:32 UTC, during repair-2, ``/dev/null`` on the
 machine was replaced by a link to a project script, through a mistaken
 command in a testbench session, and then made again as the device. The base
-top's DRC and the final slice's last checks were running at the time. Both
-were run again afterwards into folders of their own (below).
+top's DRC and nine checks of the final slice (bench, coverage, mutants,
+gatesim, rtl, macros, power, ir and drc) finished in or after that window,
+so their results are unconfirmed. Both runs were started again at 03:20 UTC
+into folders of their own (``--only drc`` for the base top, a whole run for
+the final slice), and neither had finished when this record was written.
 
-The final top's sign-off started after the base top's, on the lock, and had
-not finished when this record was written.
+The final top's sign-off started at 02:43 UTC after the base top's, on the
+lock. When this record was written it had passed size, structure,
+placement, equivalence, design, frozen (5 of 5 items), crossings, grid and
+LVS, and its other checks were still running. It was stopped at landing.

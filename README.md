@@ -4,7 +4,7 @@ Ludwigite-QP is the variable-rate shading quad packer of a mobile GPU's pixel fr
 
 ![The routed top: four slices in a row along the south edge, the rate SRAMs and top logic in the north strip](doc/pictures/top_routed.png)
 
-**Current state: slices signed off, tops open.** The head of `main` carries four repairs of the RTL in both revisions: `DRAW_BUSY` counts the quads in the top's queues, `FLUSH` walks behind the quads sent before it, a credit pulse counts only for a warp whose beat 0 was sampled at an earlier edge, and the ready outputs rise from flops that reset to 0. Both revisions were laid out again from synthesis in the same outlines, pins, grid and SRAM placement (run repair-1, commit 3b1a2fb) and signed off by `make -j2 signoff SIGNOFF_FLAGS="--record -j 5"` on commit 5a2c969 over those layouts (run repair-2; the layout inputs of the two commits are equal). In repair-2 both slices gave **SIGNOFF PASS**. The base top came out SIGNOFF OPEN on two items, sign-off's static IR drop (a tool row) and the mutants, 25 of 30 against a bar of 26 with the testbench of that commit. The testbench part added in commit 56bef53 catches a sixth mutant, 26 of 30, in a function-only run of the same sign-off (top-29), so the mutants row is closed in `signoff/pending`. The final top's sign-off was still running when these figures were written, so its verdict on the repaired RTL is open. No release has been made of the repaired RTL. The last release is 1.0.1 (tag `v1.0.1`, commit 60cd13d, run release-4), which is not signed off and predates the repairs. The run records are in `runs/repairs.rst`.
+**Current state: slices signed off, tops open.** The head of `main` carries four repairs of the RTL in both revisions: `DRAW_BUSY` counts the quads in the top's queues, `FLUSH` walks behind the quads sent before it, a credit pulse counts only for a warp whose beat 0 was sampled at an earlier edge, and the ready outputs rise from flops that reset to 0. Both revisions were laid out again from synthesis in the same outlines, pins, grid and SRAM placement (run repair-1, commit 3b1a2fb) and signed off by `make -j2 signoff SIGNOFF_FLAGS="--record -j 5"` on commit 5a2c969 over those layouts (run repair-2; the layout inputs of the two commits are equal). In repair-2 both slices gave **SIGNOFF PASS**. For a few minutes during repair-2 the machine's `/dev/null` was replaced by a file through a mistaken command, while the final slice's last nine checks and the base top's DRC were running, so those results are unconfirmed until they run again; the reruns had not finished at landing. The base top came out SIGNOFF OPEN on two items, sign-off's static IR drop (a tool row) and the mutants, 25 of 30 against a bar of 26 with the testbench of that commit. The testbench part added in commit 56bef53 catches a sixth mutant, 26 of 30, in a function-only run of the same sign-off (top-29), so the mutants row is closed in `signoff/pending`. The final top's sign-off was still running when these figures were written (size, structure, placement, equivalence, design, frozen, crossings, grid and LVS had passed), so its verdict on the repaired RTL is open. No release has been made of the repaired RTL. The last release is 1.0.1 (tag `v1.0.1`, commit 60cd13d, run release-4), which is not signed off and predates the repairs. The run records are in `runs/repairs.rst`.
 
 The final revision adds the cross-primitive quad merge (interface specification, section Cross-primitive merge) in the base revision's outline, pins, grid and SRAM placement, as an ECO on the base revision's databases.
 
@@ -53,7 +53,7 @@ Closed:
 Open (each with its figure in `signoff/pending`):
 
 - Sign-off's static drop at the tops reads 5.72% VDD, 5.62% VSS against 2.5% (final top 5.28% and 5.19% in release-4). Sign-off feeds each slice's current into the middle of its full-width M6 pin shapes; with the pins described in pieces the same layout reads 1.00%. The row is a `tool:` row, read again in repair-2 on the new layout, and our own grid analysis (`make power-top`, 1.54%) stands in. Our IR split checks of both revisions read sign-off's figure, so they fail too.
-- The base top's whole sign-off on the head commit, whose testbench closes the mutants row, and the final top's whole sign-off on the repaired RTL have not been run to their end. The next clean `make signoff` of the head commit is the run to do.
+- The base top's whole sign-off on the head commit, whose testbench closes the mutants row, and the final top's whole sign-off on the repaired RTL have not been run to their end, and the final slice's and the base top's checks that overlapped the `/dev/null` incident are unconfirmed. The next clean `make signoff` of the head commit is the run to do.
 - The placed size: 168,682 cells against about 110,000, a miss, listed with its cause (design plan, section Sizing).
 - Surviving mutants that no test catches yet (the draws pass their bars): at the tops 5, 9, 20 and 30 of the all draw, and in the slices the survivors listed in `runs/repairs.rst`. Control mutant 102 of the tops (a slice's flush countdown in the distributor) is caught since commit 9942183 (20 of 20 in the CI dry run of that commit).
 - The final revision's notes (`doc/revision_final.rst`) still describe release-4's layouts. The base revision's notes are from repair-2.
