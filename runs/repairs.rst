@@ -192,6 +192,9 @@ into folders of their own (``--only drc`` for the base top, a whole run for
 the final slice), and neither had finished when this record was written.
 
 The final top's sign-off started at 02:43 UTC after the base top's, on the
-lock. When this record was written it had passed size, structure,
-placement, equivalence, design, frozen (5 of 5 items), crossings, grid and
-LVS, and its other checks were still running. It was stopped at landing.
+lock. When this record was written it had passed 20 checks (lock, size,
+structure, placement, equivalence, design, frozen with 5 of 5 items,
+crossings, grid, LVS, bench, power, coverage, parasitics, electrical, slack
+with 42 of 42 items, corners, macros, routing and rtl), and its mutants, DRC,
+IR, gate simulation and the rest were still running. It was stopped at
+landing.

@@ -4,7 +4,7 @@ Ludwigite-QP is the variable-rate shading quad packer of a mobile GPU's pixel fr
 
 ![The routed top: four slices in a row along the south edge, the rate SRAMs and top logic in the north strip](doc/pictures/top_routed.png)
 
-**Current state: slices signed off, tops open.** The head of `main` carries four repairs of the RTL in both revisions: `DRAW_BUSY` counts the quads in the top's queues, `FLUSH` walks behind the quads sent before it, a credit pulse counts only for a warp whose beat 0 was sampled at an earlier edge, and the ready outputs rise from flops that reset to 0. Both revisions were laid out again from synthesis in the same outlines, pins, grid and SRAM placement (run repair-1, commit 3b1a2fb) and signed off by `make -j2 signoff SIGNOFF_FLAGS="--record -j 5"` on commit 5a2c969 over those layouts (run repair-2; the layout inputs of the two commits are equal). In repair-2 both slices gave **SIGNOFF PASS**. For a few minutes during repair-2 the machine's `/dev/null` was replaced by a file through a mistaken command, while the final slice's last nine checks and the base top's DRC were running, so those results are unconfirmed until they run again; the reruns had not finished at landing. The base top came out SIGNOFF OPEN on two items, sign-off's static IR drop (a tool row) and the mutants, 25 of 30 against a bar of 26 with the testbench of that commit. The testbench part added in commit 56bef53 catches a sixth mutant, 26 of 30, in a function-only run of the same sign-off (top-29), so the mutants row is closed in `signoff/pending`. The final top's sign-off was still running when these figures were written (size, structure, placement, equivalence, design, frozen, crossings, grid and LVS had passed), so its verdict on the repaired RTL is open. No release has been made of the repaired RTL. The last release is 1.0.1 (tag `v1.0.1`, commit 60cd13d, run release-4), which is not signed off and predates the repairs. The run records are in `runs/repairs.rst`.
+**Current state: slices signed off, tops open.** The head of `main` carries four repairs of the RTL in both revisions: `DRAW_BUSY` counts the quads in the top's queues, `FLUSH` walks behind the quads sent before it, a credit pulse counts only for a warp whose beat 0 was sampled at an earlier edge, and the ready outputs rise from flops that reset to 0. Both revisions were laid out again from synthesis in the same outlines, pins, grid and SRAM placement (run repair-1, commit 3b1a2fb) and signed off by `make -j2 signoff SIGNOFF_FLAGS="--record -j 5"` on commit 5a2c969 over those layouts (run repair-2; the layout inputs of the two commits are equal). In repair-2 both slices gave **SIGNOFF PASS**. For a few minutes during repair-2 the machine's `/dev/null` was replaced by a file through a mistaken command, while the final slice's last nine checks and the base top's DRC were running, so those results are unconfirmed until they run again; the reruns had not finished at landing. The base top came out SIGNOFF OPEN on two items, sign-off's static IR drop (a tool row) and the mutants, 25 of 30 against a bar of 26 with the testbench of that commit. The testbench part added in commit 56bef53 catches a sixth mutant, 26 of 30, in a function-only run of the same sign-off (top-29), so the mutants row is closed in `signoff/pending`. The final top's sign-off was still running when these figures were written (lock, size, structure, placement, equivalence, design, frozen, crossings, grid, LVS, bench, power, coverage, parasitics, electrical, slack, corners, macros, routing and rtl had passed, 20 checks), so its verdict on the repaired RTL is open. No release has been made of the repaired RTL. The last release is 1.0.1 (tag `v1.0.1`, commit 60cd13d, run release-4), which is not signed off and predates the repairs. The run records are in `runs/repairs.rst`.
 
 The final revision adds the cross-primitive quad merge (interface specification, section Cross-primitive merge) in the base revision's outline, pins, grid and SRAM placement, as an ECO on the base revision's databases.
 
