@@ -110,12 +110,16 @@ check-supply-slice:
 	LQP_ODB=$(SLICE_LAYOUT)/2_place.odb $(PNR) -exit .ci/supply.tcl
 
 # Testbench
-.PHONY: bench sim-bench lock
+.PHONY: bench sim-bench bench-setup-bad lock
 bench:
 	signoff run signoff/lqp_top.toml --only design,bench --out $(BUILD)/signoff_ci/top_bench
 
 sim-bench:
 	$(call simulate_bench,$(BUILD)/sim)
+
+# The parts' set-up checks, each seen to fail on a copy of the testbench with a bad stimulus
+bench-setup-bad:
+	tests/run_setup_bad.sh
 
 lock:
 	signoff lock
@@ -187,5 +191,5 @@ clean:
 	rm -rf $(BUILD)/synth $(BUILD)/equiv $(BUILD)/signoff_ci $(BUILD)/sim
 
 help:
-	@echo "synth-slice synth-top size-slice eq-slice eq-place-slice bench sim-bench lock"
+	@echo "synth-slice synth-top size-slice eq-slice eq-place-slice bench sim-bench bench-setup-bad lock"
 	@echo "early place-slice place-top check-floorplan signoff check ci all clean"

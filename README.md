@@ -83,6 +83,7 @@ The test command is `make check`. It runs, side by side, the sign-off command's 
 | `make synth-slice`, `make synth-top` | netlists in `build/synth/` |
 | `make size-slice` | the slice at each open-warp count |
 | `make sim-bench` | every testbench run in the simulator |
+| `make bench-setup-bad` | the set-up checks of the testbench parts `stray_credit`, `draw_busy_queue`, `flush_queue` and `draw_busy_idle`, each failing on a copy of the testbench with a bad stimulus |
 | `make eq-slice`, `make eq-place-slice` | equivalence of the slice netlists with the RTL |
 | `make place-slice`, `make place-top` | floorplan, scan and placement of each level |
 | `make views-slice` | the slice through clock tree, routing, ECO, GDS and a timing view for each corner |
