@@ -1155,12 +1155,14 @@ module lqp_tb;
     for (int k = 0; k < 4; k++)
       check("map rows", stats[k].rows_peak == 64, $sformatf("slice %0d peak rows %0d", k, stats[k].rows_peak));
 
-    // A draw stays busy while its warps wait in a core, one slice at a time
-    set_draw(3, draw_word(4'h0, 3'd0, 3'd0, 2'd0));
-    for (int k = 0; k < 4; k++) begin
+    // A draw stays busy while its warps wait in a core, each draw in turn
+    for (int d = 0; d < 8; d++) begin
       prim_t prims [$];
       prim_t block;
-      block.draw = 3;
+      int k;
+      k = d % 4;
+      set_draw(d, draw_word(4'h0, 3'd0, 3'd0, 2'd0));
+      block.draw = d;
       block.rate = 4'h0;
       block.x0 = 0;
       block.y0 = 0;
@@ -1175,7 +1177,7 @@ module lqp_tb;
       clk_cycles(100);
       check("map rows", model.slices[k].pending.size() == 0,
             $sformatf("slice %0d has %0d quads undispatched with its returns held", k, model.slices[k].pending.size()));
-      fresh_status(32'h108);
+      fresh_status(32'h100 | (32'h1 << d));
       core_setting[k].hold_returns = 0;
       drain();
       fresh_status(32'h100);
