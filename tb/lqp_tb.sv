@@ -2182,6 +2182,68 @@ module lqp_tb;
   endtask
 
   // ---------------------------------------------------------------
+  // Lone samples
+  // ---------------------------------------------------------------
+
+  // Coarse quad c runs trial c % (4 * W * H * S): its fine quad trial / (4 * S) covers only
+  // pixel (trial / S) % 4 and sample trial % S, and its other fine quads are full
+  function automatic void lone_sample_tile(int slice, int draw, int x_log2, int y_log2, int samples_log2);
+    int tile_x;
+    int tile_y;
+    int width;
+    int height;
+    int samples;
+    int fine_count;
+    width = 1 << x_log2;
+    height = 1 << y_log2;
+    samples = 1 << samples_log2;
+    fine_count = width * height;
+    next_tile(slice, tile_x, tile_y);
+    for (int c = 0; c < 256 / fine_count; c++) begin
+      int trial;
+      trial = c % (4 * samples * fine_count);
+      for (int j = 0; j < fine_count; j++) begin
+        int n;
+        int qx;
+        int qy;
+        logic [15:0] samples_covered;
+        n = c * fine_count + j;
+        qx = (c % (16 / width)) * width + j % width;
+        qy = (c / (16 / width)) * height + j / width;
+        samples_covered = 16'hffff;
+        if (j == trial / (4 * samples))
+          samples_covered = 16'(1) << (((trial / samples) % 4) * 4 + trial % samples);
+        slice_stream[slice].push_back(make_quad(n == 0, n == 255, draw, 4'h0, 1, tile_x, tile_y, qx, qy,
+                                                samples_covered));
+      end
+    end
+    tile_rates[slice].push_back(64'h0);
+    tile_open[slice] = 0;
+  endfunction
+
+  // A lane that holds one sample of one pixel at 2x1 and 1x2, with two and four samples.
+  // Each slice takes one tile of each of the four draws.
+  task automatic test_lone_sample();
+    $display("PART lone_sample from cycle %0d", cycle);
+    quiet_inputs();
+    word_mode = WORDS_ONE_PER_SLICE;
+    set_credits(4);
+    set_timeout(32);
+    set_draw(4, draw_word(4'h1, 3'd0, 3'd0, 2'd1));
+    set_draw(5, draw_word(4'h1, 3'd0, 3'd0, 2'd2));
+    set_draw(6, draw_word(4'h4, 3'd0, 3'd0, 2'd1));
+    set_draw(7, draw_word(4'h4, 3'd0, 3'd0, 2'd2));
+    drain();
+    for (int n = 0; n < 16; n++) begin
+      int draw;
+      draw = 4 + n / 4;
+      lone_sample_tile(n % 4, draw, (draw < 6) ? 1 : 0, (draw < 6) ? 0 : 1, 1 + draw % 2);
+    end
+    drain();
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------
   // Run control
   // ---------------------------------------------------------------
 
@@ -2228,7 +2290,10 @@ module lqp_tb;
         test_draw_busy_idle();
       end
       "alias": test_alias();
-      "coarse_rate": test_coarse();
+      "coarse_rate": begin
+        test_coarse();
+        test_lone_sample();
+      end
       "overlap": test_overlap();
       "flush": begin
         test_flush();
@@ -2240,6 +2305,7 @@ module lqp_tb;
       "stray_credit": test_stray_credit();
       "reset_ready": test_reset_ready();
       "draw_busy_idle": test_draw_busy_idle();
+      "lone_sample": test_lone_sample();
       default: check("bench", 0, $sformatf("unknown test %s", test_name));
     endcase
     finish_run();
