@@ -2182,7 +2182,7 @@ module lqp_tb;
   endtask
 
   // ---------------------------------------------------------------
-  // Lone samples
+  // Lone samples and entry draws
   // ---------------------------------------------------------------
 
   // Coarse quad c runs trial c % (4 * W * H * S): its fine quad trial / (4 * S) covers only
@@ -2243,6 +2243,72 @@ module lqp_tb;
     check_counters();
   endtask
 
+  // Fine quad of a 2x1 entry, by texel and place
+  function automatic int entry_qx(int entry);
+    return ((entry / 8) % 4) * 4 + (entry % 2) * 2;
+  endfunction
+
+  function automatic int entry_qy(int entry);
+    return ((entry / 8) / 4) * 4 + (entry % 8) / 2;
+  endfunction
+
+  // Every entry number in turn holds the only quad of its draw, a partial 2x1 quad, just
+  // after a quad of draw 0 opened the next place of its texel. Slice k takes entry
+  // 4 * round + k with draw 4 + k, so one STATUS read covers four entries.
+  task automatic test_draw_busy_entry();
+    $display("PART draw_busy_entry from cycle %0d", cycle);
+    quiet_inputs();
+    word_mode = WORDS_ONE_PER_SLICE;
+    set_credits(4);
+    set_timeout(16);
+    set_draw(0, 32'h001);
+    for (int k = 0; k < 4; k++)
+      set_draw(4 + k, 32'h001);
+    drain();
+
+    for (int round = 0; round < 32; round++) begin
+      logic [31:0] value;
+      logic [31:0] status;
+      for (int k = 0; k < 4; k++) begin
+        int entry;
+        int neighbour;
+        int tile_x;
+        int tile_y;
+        entry = 4 * round + k;
+        neighbour = (entry & ~7) | ((entry + 1) & 7);
+        next_tile(k, tile_x, tile_y);
+        tile_rates[k].push_back(64'h0);
+        slice_stream[k].push_back(make_quad(1, 0, 0, 4'h0, 1, tile_x, tile_y, entry_qx(neighbour),
+                                            entry_qy(neighbour), 16'h0001));
+        slice_stream[k].push_back(make_quad(0, 0, 4 + k, 4'h0, 2, tile_x, tile_y, entry_qx(entry),
+                                            entry_qy(entry), 16'h0001));
+        tile_open[k] = 1;
+        open_tile_x[k] = tile_x;
+        open_tile_y[k] = tile_y;
+        open_tile_draw[k] = 0;
+        open_tile_prim[k] = 1;
+      end
+      wait_sent(2000);
+      clk_cycles(20);
+      for (int k = 0; k < 4; k++)
+        check("draw busy entry", model.slices[k].open_entries() == 2 && model.slices[k].entry_valid[4 * round + k],
+              $sformatf("slice %0d holds %0d entries, expected entry %0d and its neighbour", k,
+                        model.slices[k].open_entries(), 4 * round + k));
+
+      apb_read(ADDR_STAT_VALUE, value);
+      apb_read(ADDR_STATUS, status);
+      for (int k = 0; k < 4; k++)
+        check("draw busy entry", status[4 + k] == 1'b1,
+              $sformatf("DRAW_BUSY %b while draw %0d waits alone in entry %0d of slice %0d", status[7:0], 4 + k,
+                        4 * round + k, k));
+      for (int k = 0; k < 4; k++)
+        close_tile(k, 15, 15);
+      drain();
+    end
+    fresh_status(32'h100);
+    check_counters();
+  endtask
+
   // ---------------------------------------------------------------
   // Run control
   // ---------------------------------------------------------------
@@ -2289,7 +2355,10 @@ module lqp_tb;
         test_timeout();
         test_draw_busy_idle();
       end
-      "alias": test_alias();
+      "alias": begin
+        test_alias();
+        test_draw_busy_entry();
+      end
       "coarse_rate": begin
         test_coarse();
         test_lone_sample();
@@ -2306,6 +2375,7 @@ module lqp_tb;
       "reset_ready": test_reset_ready();
       "draw_busy_idle": test_draw_busy_idle();
       "lone_sample": test_lone_sample();
+      "draw_busy_entry": test_draw_busy_entry();
       default: check("bench", 0, $sformatf("unknown test %s", test_name));
     endcase
     finish_run();
