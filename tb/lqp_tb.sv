@@ -2182,7 +2182,7 @@ module lqp_tb;
   endtask
 
   // ---------------------------------------------------------------
-  // Lone samples and entry draws
+  // Lone samples, entry draws and FLUSH into a stalled buffer
   // ---------------------------------------------------------------
 
   // Coarse quad c runs trial c % (4 * W * H * S): its fine quad trial / (4 * S) covers only
@@ -2309,6 +2309,73 @@ module lqp_tb;
     check_counters();
   endtask
 
+  // FLUSH into stalled buffers. CREDITS at 0 stops the walk of a 64-entry tile end in every
+  // slice, so three lone 2x2 quads of the next tile wait in the slice's input stages when the
+  // FLUSH pulse arrives. The walk must follow them in, with their tile still open.
+  task automatic test_flush_stall();
+    longint warps_before [4];
+    longint flushed_at;
+    int left;
+    $display("PART flush_stall from cycle %0d", cycle);
+    quiet_inputs();
+    word_mode = WORDS_ONE_PER_SLICE;
+    set_credits(4);
+    set_timeout(32);
+    set_draw(0, 32'h005);
+    set_draw(1, 32'h005);
+    drain();
+
+    set_credits(0);
+    for (int k = 0; k < 4; k++) begin
+      int tile_x;
+      int tile_y;
+      warps_before[k] = stats[k].warps_dispatched;
+      next_tile(k, tile_x, tile_y);
+      tile_rates[k].push_back(64'h0);
+      for (int c = 0; c < 64; c++)
+        slice_stream[k].push_back(make_quad(c == 0, c == 63, 0, 4'h0, 1, tile_x, tile_y, (c % 8) * 2, (c / 8) * 2,
+                                            16'h1111));
+      next_tile(k, tile_x, tile_y);
+      tile_rates[k].push_back(64'h0);
+      for (int i = 0; i < 3; i++)
+        slice_stream[k].push_back(make_quad(i == 0, 0, 1, 4'h0, 2, tile_x, tile_y, 8 + 2 * i, 12, 16'hffff));
+      tile_open[k] = 1;
+      open_tile_x[k] = tile_x;
+      open_tile_y[k] = tile_y;
+      open_tile_draw[k] = 1;
+      open_tile_prim[k] = 2;
+    end
+    wait_sent(2000);
+    clk_cycles(200);
+    for (int k = 0; k < 4; k++)
+      check("flush", stats[k].warps_dispatched == warps_before[k] && model.slices[k].pending.size() == 64 &&
+                     model.slices[k].open_entries() == 3,
+            $sformatf("slice %0d before FLUSH: %0d warps sent with CREDITS 0, %0d quads to dispatch, %0d entries",
+                      k, stats[k].warps_dispatched - warps_before[k], model.slices[k].pending.size(),
+                      model.slices[k].open_entries()));
+
+    // FLUSH, then release
+    flush();
+    flushed_at = cycle;
+    set_credits(4);
+    left = 1;
+    while (left > 0 && cycle - flushed_at < 3000) begin
+      clk_cycles(50);
+      left = 0;
+      for (int k = 0; k < 4; k++)
+        left += model.slices[k].pending.size();
+    end
+    for (int k = 0; k < 4; k++)
+      check("flush", model.slices[k].pending.size() == 0,
+            $sformatf("%0d coarse quads of slice %0d not dispatched %0d cycles after a FLUSH that met its stalled buffer, tile open",
+                      model.slices[k].pending.size(), k, cycle - flushed_at));
+
+    for (int k = 0; k < 4; k++)
+      close_tile(k, 15, 15);
+    drain();
+    check_counters();
+  endtask
+
   // ---------------------------------------------------------------
   // Run control
   // ---------------------------------------------------------------
@@ -2367,6 +2434,7 @@ module lqp_tb;
       "flush": begin
         test_flush();
         test_flush_queue();
+        test_flush_stall();
       end
       "random": test_random();
       "draw_busy_queue": test_draw_busy_queue();
@@ -2376,6 +2444,7 @@ module lqp_tb;
       "draw_busy_idle": test_draw_busy_idle();
       "lone_sample": test_lone_sample();
       "draw_busy_entry": test_draw_busy_entry();
+      "flush_stall": test_flush_stall();
       default: check("bench", 0, $sformatf("unknown test %s", test_name));
     endcase
     finish_run();
