@@ -2309,6 +2309,50 @@ module lqp_tb;
     check_counters();
   endtask
 
+  // Entry 62 (texel 7, place 6) opens as a 2x1 entry just after a complete 1x2 entry at
+  // another place of texel 7, and its stored rate sets the footprint that later quads of the
+  // texel meet. A 1x1 quad of draw 3 then lands beside the entry, where place 6 would sit at
+  // 1x2 (trial 0), or on the entry (trial 1), ahead of the entry's second fine quad. Only
+  // trial 1 may send the entry out early.
+  task automatic test_entry_rate();
+    $display("PART entry_rate from cycle %0d", cycle);
+    quiet_inputs();
+    word_mode = WORDS_ONE_PER_SLICE;
+    set_credits(4);
+    set_timeout(16);
+    set_draw(1, draw_word(4'h4, 3'd0, 3'd0, 2'd0));
+    set_draw(2, draw_word(4'h1, 3'd0, 3'd0, 2'd0));
+    set_draw(3, draw_word(4'h0, 3'd0, 3'd0, 2'd0));
+
+    for (int trial = 0; trial < 2; trial++) begin
+      for (int k = 0; k < 4; k++) begin
+        int tile_x;
+        int tile_y;
+        int column;
+        next_tile(k, tile_x, tile_y);
+        tile_rates[k].push_back(64'h0);
+        column = 12 + (k + trial) % 4;
+
+        // 1x2 entry, complete at once
+        slice_stream[k].push_back(make_quad(1, 0, 1, 4'h0, 1, tile_x, tile_y, column, 4, 16'hffff));
+        slice_stream[k].push_back(make_quad(0, 0, 1, 4'h0, 1, tile_x, tile_y, column, 5, 16'hffff));
+
+        // First half of entry 62, then two quads elsewhere so that it reaches the flops
+        slice_stream[k].push_back(make_quad(0, 0, 2, 4'h0, 2, tile_x, tile_y, 12, 7, 16'hffff));
+        for (int i = 0; i < 2; i++)
+          slice_stream[k].push_back(make_quad(0, 0, 3, 4'h0, 3, tile_x, tile_y, i, 0, 16'hffff));
+
+        // 1x1 quad off or on the entry, then its second half and the tile end
+        slice_stream[k].push_back(make_quad(0, 0, 3, 4'h0, 3, tile_x, tile_y, trial ? 13 : 14, trial ? 7 : 6,
+                                            16'hffff));
+        slice_stream[k].push_back(make_quad(0, 0, 2, 4'h0, 2, tile_x, tile_y, 13, 7, 16'hffff));
+        slice_stream[k].push_back(make_quad(0, 1, 3, 4'h0, 3, tile_x, tile_y, 0, 15, 16'hffff));
+        tile_open[k] = 0;
+      end
+    end
+    drain();
+  endtask
+
   // FLUSH into stalled buffers. CREDITS at 0 stops the walk of a 64-entry tile end in every
   // slice, so three lone 2x2 quads of the next tile wait in the slice's input stages when the
   // FLUSH pulse arrives. The walk must follow them in, with their tile still open.
@@ -2425,6 +2469,7 @@ module lqp_tb;
       "alias": begin
         test_alias();
         test_draw_busy_entry();
+        test_entry_rate();
       end
       "coarse_rate": begin
         test_coarse();
@@ -2444,6 +2489,7 @@ module lqp_tb;
       "draw_busy_idle": test_draw_busy_idle();
       "lone_sample": test_lone_sample();
       "draw_busy_entry": test_draw_busy_entry();
+      "entry_rate": test_entry_rate();
       "flush_stall": test_flush_stall();
       default: check("bench", 0, $sformatf("unknown test %s", test_name));
     endcase
