@@ -446,6 +446,42 @@ Synthesis runs are in ``synthesis.rst``.
      - 
      - 
      - mutants 26 of 30, control 19 of 20
+   * - `repair-3 <repairs.rst>`_
+     - clean ``make -j2 signoff`` of commit 7d0c599, both revisions
+     - every level from synthesis to GDS and sign-off, own checks of both revisions
+     - +4.2 (slice), +91.9 (top), +56.4 (final top)
+     - 0.000
+     - +3.3 (slice), +9.2 (top), +9.2 (final top)
+     - 
+     - 0
+     - layouts equal to repair-1's; slices SIGNOFF PASS; tops open on ir alone (tool rows)
+   * - `fn-1 <repairs.rst>`_
+     - commit e7e346a
+     - sign-off's function checks of the base slice
+     - 
+     - 
+     - 
+     - 
+     - 
+     - mutants 26 of 30, control 17 of 20 (92 and 27 still survive)
+   * - `fn-2 <repairs.rst>`_
+     - commit 1296a89
+     - sign-off's function checks of both slices and the final top
+     - 
+     - 
+     - 
+     - 
+     - 
+     - base slice mutants 26 of 30, control 18 of 20 (92, 98 and 100 caught); the final levels had not ended at landing
+   * - `ci-16 <repairs.rst>`_
+     - commit 1296a89, clean checkout, empty HOME
+     - CI dry run (``.ci/run``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 11 of 11 passed; base slice mutants 26 of 30 and 18 of 20, base top 26 of 30 and 20 of 20
    * - `top-power <top_power.rst>`_
      - committed RTL
      - floorplan
@@ -456,7 +492,7 @@ Synthesis runs are in ``synthesis.rst``.
      - 
      - IR drop 5.9% VDD, 6.2% VSS
 
-Release-4 (release 1.0.1) is the present state of the flow; its layouts are release-2's. Slice-12 and later use the outline of RTL freeze (slice 166.32 x 109.08 um, top 725.28 x 181.44 um). Slice-4 to slice-6
+Repair-3 is the present state of the flow; its layouts equal repair-1's. Slice-12 and later use the outline of RTL freeze (slice 166.32 x 109.08 um, top 725.28 x 181.44 um). Slice-4 to slice-6
 start from the slice-3 database, and their routing runs are in
 ``slice_route.rst``. Slice-7 to slice-9 are built by ``make views-slice``
 from the current RTL, which registers every slice input behind its pin, and

@@ -198,3 +198,149 @@ crossings, grid, LVS, bench, power, coverage, parasitics, electrical, slack
 with 42 of 42 items, corners, macros, routing and rtl), and its mutants, DRC,
 IR, gate simulation and the rest were still running. It was stopped at
 landing.
+
+Repair-3: a clean sign-off of both revisions
+--------------------------------------------
+
+Repair-3 is ``make -j2 signoff SIGNOFF_FLAGS="--record -j 5"`` from a clean
+checkout of commit 7d0c599 into an empty build folder, started at 05:01 UTC.
+It rebuilt both revisions from synthesis to GDS and ran every level's
+sign-off and both revisions' own checks. Beside it ran the testbench builds,
+function-only runs and CI dry run below, the hand-off, and an early run of
+the final revision's own checks. The testbench builds and function-only runs
+were set to be the first victims of the out-of-memory killer, which stopped
+two of them, and no process of repair-3 was stopped.
+
+Every netlist and DEF came out byte for byte as in repair-1, KLayout's stream
+compare (``strmcmp``) found each level's GDS equal to repair-1's, and
+``runs/signoff.csv`` came out unchanged, so every recorded figure equals
+repair-2's. The checks that had overlapped the ``/dev/null`` incident in
+repair-2 ran again here and passed.
+
+.. code-block:: text
+
+   SIGNOFF PASS lqp_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS lqp_slice-final: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN lqp_top (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF OPEN lqp_top-final (not signed off): 29 passed; open: ir; not applicable: antenna, rebuilt, faults, record
+
+Each top's mutants came out at 26 of 30 and its control draw at 20 of 20,
+with the testbench of commit 7d0c599, so both tops are now open on the IR
+rows alone. Those read 5.7183% VDD and 5.6224% VSS at the base top, as in
+every run since top-15, and 5.2776% VDD and 5.1863% VSS at the final top, as
+in release-4, so they stay tool rows. This was the final top's first whole
+sign-off of the repaired RTL. It read setup +56.4 ps and hold +9.2 ps, and
+its frozen check passed with 5 of 5 items.
+
+The base revision's own checks gave repair-2's results: flat timing met with
+setup +42.9 ps at SS and hold +8.7 ps at FF, all 29 slice and 138 top chains
+shifted, the four-state reset simulations passed on every netlist, and each
+bad input failed as it should. Only the target checks failed, on the IR split
+(6.07% VDD against 3%, from sign-off's tool row) and on the placed size.
+The final revision's own checks gave the same picture: the frozen
+comparisons of both levels passed, flat timing met with setup +58.0 ps at SS
+and hold +7.2 ps at FF, all 29 slice and 138 top chains shifted, and the
+reset simulations passed on every netlist, with each bad input failing as it
+should. The final slice's layout check and the target checks failed on the
+placed size (33,950 cells a slice), and the target checks on the IR split
+(5.66% VDD and 5.55% VSS against 3%, from sign-off's tool row). So make ended
+after 5 h 56 min with exit 2, from those own checks alone.
+
+The hand-off of both revisions (``make handoff-both``) was built from
+repair-3's layouts in the same checkout and ended without error.
+
+Slice survivors
+---------------
+
+Four parts and a longer ``map_rows`` step were added to the testbench for
+the survivors of the slices' draws (``tb/README.rst``, commits 6b3d828 to
+d9e3fc0). Each failed on a mutated copy of the RTL and passes on the RTL as
+it is, in both revisions. Sign-off's function checks of the base slice on
+commit e7e346a (run fn-1, ``signoff run signoff/lqp_slice.toml --only
+lock,design,bench,coverage,mutants``) showed that two of the copies did not
+match sign-off's mutants, and the part ``entry_rate`` was added for one of
+them. The same checks on commit 1296a89 (run fn-2) gave the results below
+at the base slice. The numbers in parentheses are the same mutants in the
+final slice's draw, whose run with that testbench had not ended at landing
+(below), so the results hold for the base slice alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - base survivor (final)
+     - change
+     - result in fn-2
+   * - 98 (caught already)
+     - draw 0's count of warps in flight never rises
+     - caught by ``map_rows``, now with all eight draws
+   * - 100 (100)
+     - the partial-quad buffer's flush wait held at 0
+     - caught by ``flush +seed=7`` (part ``flush_stall``)
+   * - 27 (30)
+     - a loop constant of the packer's lane footprint
+     - survives, and no port sequence can reveal it (below)
+   * - 92 (92)
+     - the rate flop of entry 62
+     - caught by ``alias +seed=4`` (part ``entry_rate``)
+   * - 17, 23 and 30 (20 and 26)
+     - the overlap footprint of an entry at a rate axis of 4
+     - survive, not revealable (below)
+   * - 94 (94)
+     - lane 3 of ``full_alone``
+     - survives, not revealable (below)
+   * - 108 (108)
+     - the reset of the registered credit pulse
+     - survives, not revealable (below)
+
+``lone_sample`` was written against a copy in which the unrolled compare
+``ry < height`` for row 0 reads row 1, which drops a lane whose only
+covered sample sits in the second row. In the sign-off's mutated netlist the
+row constant is a one-bit signed value, so the inverted bit makes it -1, and
+``-1 < height`` holds for every height, as ``0 < height`` does. Mutant 27 of
+the base (30 of the final) is therefore equivalent to the design.
+``draw_busy_entry`` was written against a copy in which both the draw and
+the rate flop of entry 62 (texel 7, place 6) take the writes of the other
+places of the texel. Sign-off's mutant 92 inverts that condition for the
+rate flop alone, and the draw flop that ``DRAW_BUSY`` reads is intact. That
+flop feeds only ``near_overlap``, since a dispatched quad takes its rate from
+the buffer's SRAM word, so ``entry_rate`` opens entry 62 as 2x1 after a 1x2
+entry of texel 7 and then sends a 1x1 quad off the entry and onto it. With
+the mutant the entry keeps a 1x2 footprint, is sent out early in the first
+case and overtaken in the second:
+
+.. code-block:: text
+
+   ERROR cycle 23660 [packing] slice 0 warp 2 slot 0: no such coarse quad expected (tile (72,0) draw 2 rate 1 prim 2 at (12,7) lanes 0101); 8 pending, first: tile (72,0) draw 2 rate 1 prim 2 at (12,7) lanes 1111 cov 0003_0003_0003_0003
+
+The other survivors were traced from the RTL and the mutated netlist, and no
+port sequence reaches a difference. These are arguments, not proofs, and
+sign-off's own proof did not set any of them aside.
+
+* 17 and 23 (20 and 26) change the footprint compare of place 2 in
+  ``near_overlap`` only when the entry's rate axis is 4 wide and the row
+  lies within the entry, and the coarsen stage gives a 4-wide rate with more
+  than one row only to places 0 and 1. At an axis of 2 the changed sum is
+  still past the last column.
+* 30 of the base changes ``axis_log2`` of the place-2 rate only when the
+  stored field is 3, and the coarsen stage never stores 3. Entries not yet
+  written are masked by ``entry_valid``.
+* 94 forces lane 3 of ``full_alone``, which is used only when a fine quad
+  opens its entry. The other three lanes would then have to be full from one
+  fine quad, which needs at least six pixels, and a fine quad holds four.
+* 108 leaves ``credit_returned`` without reset. The slice's ``rst_n`` comes
+  from the top's reset synchronizer and is low for at least two ``clk``
+  edges. The first resets ``outstanding``, so at the second no credit is
+  owed and ``credit_returned`` loads 0 as in the design. In between it feeds
+  only ``outstanding``, which the reset holds.
+
+Ci-16 is a CI dry run of commit 1296a89 (``.ci/run`` from a clean checkout,
+with an empty ``HOME`` and a bare environment), which passed 11 of 11 steps.
+Its function checks gave 26 of 30 and 18 of 20 at the base slice, as fn-2
+did, and 26 of 30 and 20 of 20 at the base top. Two function-only runs of
+the final levels on commit 1296a89 were stopped by the kernel's
+out-of-memory killer while ci-16's proof ran beside the final top's
+sign-off, as they were set to be. They ran again after ci-16 had ended, as
+the final levels' part of fn-2, and had not ended at landing. The final top's
+coverage build ran past sign-off's 60-minute compile limit, which sign-off
+reports as an error, and the final slice's draw was still running, so fn-2
+gives no figure for the final revision.

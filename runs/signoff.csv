@@ -62,16 +62,16 @@ lqp_top-final,bench_quads_per_cycle_2x1,0.995
 lqp_top-final,bench_quads_per_cycle_2x2,0.995
 lqp_top-final,bench_quads_per_kcycle,1000
 lqp_top-final,bench_warps_per_8_cycles,1
-lqp_top-final,cell_area_um2,5186.44
+lqp_top-final,cell_area_um2,5280.22
 lqp_top-final,core_area_um2,129640
 lqp_top-final,die_area_um2,131595
-lqp_top-final,excepted_endpoints,2120
+lqp_top-final,excepted_endpoints,2328
 lqp_top-final,exceptions,13
-lqp_top-final,hold_slack_ns,0.00678
+lqp_top-final,hold_slack_ns,0.009209
 lqp_top-final,max_delays_ns,1
 lqp_top-final,period_ns,1.111
-lqp_top-final,power_mw,365.525
-lqp_top-final,setup_slack_ns,0.024944
-lqp_top-final,synth_cells,18622
-lqp_top-final,timed_endpoints,24414
-lqp_top-final,wire_length_um,654634
+lqp_top-final,power_mw,365.478
+lqp_top-final,setup_slack_ns,0.056434
+lqp_top-final,synth_cells,19531
+lqp_top-final,timed_endpoints,24926
+lqp_top-final,wire_length_um,683875

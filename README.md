@@ -4,59 +4,59 @@ Ludwigite-QP is the variable-rate shading quad packer of a mobile GPU's pixel fr
 
 ![The routed top: four slices in a row along the south edge, the rate SRAMs and top logic in the north strip](doc/pictures/top_routed.png)
 
-**Current state: slices signed off, tops open.** The head of `main` carries four repairs of the RTL in both revisions: `DRAW_BUSY` counts the quads in the top's queues, `FLUSH` walks behind the quads sent before it, a credit pulse counts only for a warp whose beat 0 was sampled at an earlier edge, and the ready outputs rise from flops that reset to 0. Both revisions were laid out again from synthesis in the same outlines, pins, grid and SRAM placement (run repair-1, commit 3b1a2fb) and signed off by `make -j2 signoff SIGNOFF_FLAGS="--record -j 5"` on commit 5a2c969 over those layouts (run repair-2; the layout inputs of the two commits are equal). In repair-2 both slices gave **SIGNOFF PASS**. For a few minutes during repair-2 the machine's `/dev/null` was replaced by a file through a mistaken command, while the final slice's last nine checks and the base top's DRC were running, so those results are unconfirmed until they run again; the reruns had not finished at landing. The base top came out SIGNOFF OPEN on two items, sign-off's static IR drop (a tool row) and the mutants, 25 of 30 against a bar of 26 with the testbench of that commit. The testbench part added in commit 56bef53 catches a sixth mutant, 26 of 30, in a function-only run of the same sign-off (top-29), so the mutants row is closed in `signoff/pending`. The final top's sign-off was still running when these figures were written (lock, size, structure, placement, equivalence, design, frozen, crossings, grid, LVS, bench, power, coverage, parasitics, electrical, slack, corners, macros, routing and rtl had passed, 20 checks), so its verdict on the repaired RTL is open. No release has been made of the repaired RTL. The last release is 1.0.1 (tag `v1.0.1`, commit 60cd13d, run release-4), which is not signed off and predates the repairs. The run records are in `runs/repairs.rst`.
+**Current state: slices signed off, tops open on sign-off's IR drop alone.** The RTL carries four repairs in both revisions: `DRAW_BUSY` counts the quads in the top's queues, `FLUSH` walks behind the quads sent before it, a credit pulse counts only for a warp whose beat 0 was sampled at an earlier edge, and the ready outputs rise from flops that reset to 0. Run repair-3 rebuilt both revisions from the committed files of commit 7d0c599 into an empty build folder, from synthesis to GDS in the same outlines, pins, grid and SRAM placement, and ran every level's sign-off and own checks with `make -j2 signoff SIGNOFF_FLAGS="--record -j 5"`. Its layouts equal repair-1's, and the figures it recorded for the slices and the base top equal repair-2's. Both slices gave **SIGNOFF PASS**. Both tops came out SIGNOFF OPEN on one item alone, sign-off's static IR drop, which stays a `tool:` row while our own grid analysis stands in. Release 1.1 is commit 7d0c599 with repair-3's results and hand-off (`make handoff-both`); it is not signed off at the tops. The previous release, 1.0.1 (commit 60cd13d, run release-4), predates the repairs. The commits after 7d0c599 change no RTL, constraint or layout script. They add testbench parts for the slices' surviving mutants (checked by sign-off's function checks in runs fn-2 and ci-16), a check that the repair parts' set-up checks fail on a bad stimulus, and the run records, which are in `runs/repairs.rst`.
 
 The final revision adds the cross-primitive quad merge (interface specification, section Cross-primitive merge) in the base revision's outline, pins, grid and SRAM placement, as an ECO on the base revision's databases.
 
 ## Targets
 
-Figures are from repair-1 (layouts of commit 3b1a2fb) and repair-2 (sign-off on commit 5a2c969) unless the last column names another source. Timing is at SS (0.63 V, 100 C) with 5% OCV and 35 ps of setup uncertainty; hold is the worst of the three corners. Figures through an SRAM, the slice's timing models at SS and FF and the tops' IR drop rest on typical-only SRAM views or the slice abstract, and are estimates. Where the final revision's column says "not run", the final top's sign-off of the repaired RTL had not finished.
+Figures are from repair-3 (the clean rebuild and sign-off of commit 7d0c599, whose layouts equal repair-1's) unless the last column names another source. Timing is at SS (0.63 V, 100 C) with 5% OCV and 35 ps of setup uncertainty; hold is the worst of the three corners. Figures through an SRAM, the slice's timing models at SS and FF and the tops' IR drop rest on typical-only SRAM views or the slice abstract, and are estimates.
 
 | target | specification | base revision | final revision | source |
 |---|---|---|---|---|
-| sign-off, slice | SIGNOFF PASS | **PASS**, 28 checks passed | **PASS**, 29 checks passed (frozen included) | repair-2 |
-| sign-off, top | SIGNOFF PASS | OPEN, 27 checks passed (levels, DRC, LVS and routing among them); open: ir (tool row), mutants (25 of 30; 26 of 30 with commit 56bef53's testbench, top-29) | not run on the repaired RTL | repair-2, top-29 |
-| core clock, slice | 1.111 ns, setup and hold at SS, TT and FF | setup +4.2 ps, hold +3.3 ps | setup +4.8 ps, hold +3.6 ps | repair-2, slice sign-off |
-| core clock, top | 1.111 ns | setup +91.9 ps, hold +9.2 ps, both modes | not run | repair-2, top sign-off |
-| core clock, flat | 1.111 ns at SS and FF, both modes | met: setup +42.9 ps (inside the slice), hold +8.7 ps at FF | not run | repair-2, flat timing |
+| sign-off, slice | SIGNOFF PASS | **PASS**, 28 checks passed | **PASS**, 29 checks passed (frozen included) | repair-3 |
+| sign-off, top | SIGNOFF PASS | OPEN, 28 checks passed (levels, mutants, DRC, LVS and routing among them); open: ir (tool row) | OPEN, 29 checks passed (levels, frozen, mutants, DRC, LVS and routing among them); open: ir (tool row) | repair-3 |
+| core clock, slice | 1.111 ns, setup and hold at SS, TT and FF | setup +4.2 ps, hold +3.3 ps | setup +4.8 ps, hold +3.6 ps | repair-3, slice sign-off |
+| core clock, top | 1.111 ns | setup +91.9 ps, hold +9.2 ps, both modes | setup +56.4 ps, hold +9.2 ps, both modes | repair-3, top sign-off |
+| core clock, flat | 1.111 ns at SS and FF, both modes | met: setup +42.9 ps (inside the slice), hold +8.7 ps at FF | met: setup +58.0 ps, hold +7.2 ps at FF | repair-3, flat timing |
 | port skew, clock slew | 55.6 ps at port registers, 60 ps | port skew 27.7 ps (top, FF), clock slew 32.6 ps | slice port skew 10.2 ps, clock slew 32.0 ps | repair-2 |
-| APB clock, shift mode | 10 ns | met | not run | repair-2 |
-| outline and pins | frozen for the final revision | slice 166.32 x 109.08 um, top 725.28 x 181.44 um (4.00:1) | the same; the final slice passes sign-off's frozen check | repair-2 |
-| throughput | 1,000 coarse quads per slice per 1,000 cycles | 1,000, a warp every 8 cycles | 1,000 | bench `test=workload`, repair-2 |
+| APB clock, shift mode | 10 ns | met | met | repair-3 |
+| outline and pins | frozen for the final revision | slice 166.32 x 109.08 um, top 725.28 x 181.44 um (4.00:1) | the same; both final levels pass sign-off's frozen check | repair-3 |
+| throughput | 1,000 coarse quads per slice per 1,000 cycles | 1,000, a warp every 8 cycles | 1,000 | bench `test=workload`, repair-3 |
 | lane occupancy, mixed primitives | higher with the merge | 0.523 | 0.579 with the merge on (0.523 off) | bench `merge_all` |
 | slice size | about 24,000 cells, final about 8% more | 23,770 cells, 7,145 flops | 24,042 cells (+1.1%), 7,154 flops | synthesis, repair-1 |
 | top size | about 14,000 cells of its own | 19,537 logic cells, 5,598 flops | the base top's netlist | synthesis, repair-1 |
-| placed size | about 110,000 placed cells | **miss**: slice 32,874, top 37,186 of its own, 168,682 in all; mostly hold buffers (5,893 a slice, 8,955 in the top, over half of them on scan SI pins) | **miss**: slice 33,950, top 37,188, 172,988 in all | own check `placed-size`, repair-1 |
+| placed size | about 110,000 placed cells | **miss**: slice 32,874, top 37,186 of its own, 168,682 in all; mostly hold buffers (5,893 a slice, 8,955 in the top, over half of them on scan SI pins) | **miss**: slice 33,950, top 37,188, 172,988 in all | own check `placed-size`, repair-3 |
 | slice utilization | 50% at RTL freeze, about 54% final | 49.5% | 50.6% | own check, repair-1 |
 | channels between slices | at most 12 um | 12.00 um | the same | own check |
 | routing layers | slice M1 to M6, top M1 to M7 | as specified | as specified | own check, sign-off |
 | SLVT share | at most 32% of cells | slice 4.0%, top 3.2% | slice 4.3%, top 3.2% | own check |
-| scan chains | at most 300 flops, inside each slice | slice 29 (longest 247), top 22 of its own (longest 259); all 29 and 138 chains shift | the same chain counts | own checks, repair-2 |
-| reset | no control output unknown after reset | none, RTL and netlists of both levels | not run on the repaired RTL | four-state reset simulation, repair-2 |
-| static IR drop, slice | 0.5% | 0.35% VDD | 0.38% VDD | slice sign-off |
-| static IR drop, top | 2.5% | sign-off 5.72% VDD, 5.62% VSS (tool row); our grid analysis 1.54% VDD, 1.53% VSS | not run on the repaired RTL (5.28% VDD in release-4, tool row) | repair-2, top-15 (`make power-top`) |
-| power | (estimate) | slice 86.7 mW, top 394.6 mW with each slice at 94 mW | slice 86.7 mW | sign-off, at TT |
-| coverage | 90% of lines and branches | 100% at both levels | slice 99.7% of lines and branches | repair-2 |
-| mutants | 85% caught | slice 86.7%; top 83.3% in repair-2, 86.7% (26 of 30) with commit 56bef53's testbench; control 95% | slice 90%; top not run | repair-2, top-29 |
+| scan chains | at most 300 flops, inside each slice | slice 29 (longest 247), top 22 of its own (longest 259); all 29 and 138 chains shift | the same chain counts; all 29 and 138 chains shift | own checks, repair-3 |
+| reset | no control output unknown after reset | none, RTL and netlists of both levels | none, RTL and netlists of both levels | four-state reset simulation, repair-3 |
+| static IR drop, slice | 0.5% | 0.35% VDD | 0.38% VDD | repair-3, slice sign-off |
+| static IR drop, top | 2.5% | sign-off 5.72% VDD, 5.62% VSS (tool row); our grid analysis 1.54% VDD, 1.53% VSS | sign-off 5.28% VDD, 5.19% VSS (tool row); the base top's grid, which our grid analysis covers | repair-3, top-15 (`make power-top`) |
+| power | (estimate) | slice 86.7 mW, top 394.6 mW with each slice at 94 mW | slice 86.7 mW, top 365.5 mW | repair-3, sign-off at TT |
+| coverage | 90% of lines and branches | 100% at both levels | 99.7% of lines at the slice, 99.8% at the top | repair-3 |
+| mutants | 85% caught | slice 86.7% (26 of 30), control 90% (18 of 20) with the head commit's testbench (75% in repair-3); top 86.7% (26 of 30), control 100% in repair-3 and ci-16 | slice 90% (27 of 30), control 80%; top 86.7% (26 of 30), control 100% (testbench of commit 7d0c599; the head commit's was not run to its end at these levels) | repair-3, fn-2, ci-16 |
 
 ## What is closed and what is open
 
 Closed:
 
 - The specification, the design plan and its review, the whole RTL with its testbench, and the workload at 1,000 quads per 1,000 cycles.
-- The repairs of `DRAW_BUSY`, `FLUSH`, credit pulses and the ready release, each with a testbench part that failed on the RTL before it and passes after it in both revisions (`tb/README.rst`, `runs/repairs.rst`).
-- Both slices: laid out again and signed off, SIGNOFF PASS in repair-2.
-- The base top: laid out again, every sign-off check passed in repair-2 but the two below, with flat timing, scan shift, the four-state reset simulations and the other own checks passed.
-- The final revision: the merge specified and reviewed (design review F1 to F3), the RTL and testbench patches in `eco/final`, the slice laid out in the base floorplan (SIGNOFF PASS) and the top as an ECO on the base top.
-- The hand-off targets of both revisions (`make handoff`, `make handoff-final`) and the integration notes (`doc/integration.rst`).
+- The repairs of `DRAW_BUSY`, `FLUSH`, credit pulses and the ready release, each with a testbench part that failed on the RTL before it and passes after it in both revisions, and whose set-up checks fail on a bad stimulus (`make bench-setup-bad`; `tb/README.rst`, `runs/repairs.rst`).
+- Both revisions rebuilt from the committed files into an empty build folder and signed off in one run (repair-3), with layouts equal to repair-1's.
+- Both slices: SIGNOFF PASS.
+- Both tops: every sign-off check passed but the IR rows below, with flat timing, scan shift, the four-state reset simulations and the other own checks passed at each revision.
+- The final revision: the merge specified and reviewed (design review F1 to F3), the RTL and testbench patches in `eco/final`, the slice laid out in the base floorplan and the top as an ECO on the base top.
+- The hand-off of both revisions (`make handoff-both`, built from repair-3's layouts) and the integration notes (`doc/integration.rst`).
 
 Open (each with its figure in `signoff/pending`):
 
-- Sign-off's static drop at the tops reads 5.72% VDD, 5.62% VSS against 2.5% (final top 5.28% and 5.19% in release-4). Sign-off feeds each slice's current into the middle of its full-width M6 pin shapes; with the pins described in pieces the same layout reads 1.00%. The row is a `tool:` row, read again in repair-2 on the new layout, and our own grid analysis (`make power-top`, 1.54%) stands in. Our IR split checks of both revisions read sign-off's figure, so they fail too.
-- The base top's whole sign-off on the head commit, whose testbench closes the mutants row, and the final top's whole sign-off on the repaired RTL have not been run to their end, and the final slice's and the base top's checks that overlapped the `/dev/null` incident are unconfirmed. The next clean `make signoff` of the head commit is the run to do.
+- Sign-off's static drop at the tops reads 5.72% VDD, 5.62% VSS against 2.5% (final top 5.28% and 5.19%). Sign-off feeds each slice's current into the middle of its full-width M6 pin shapes; with the pins described in pieces the same layout reads 1.00%. The rows are `tool:` rows, read again in repair-3, and our own grid analysis (`make power-top`, 1.54%) stands in. Our IR split checks of both revisions read sign-off's figure, so they fail too.
 - The placed size: 168,682 cells against about 110,000, a miss, listed with its cause (design plan, section Sizing).
-- Surviving mutants that no test catches yet (the draws pass their bars): at the tops 5, 9, 20 and 30 of the all draw, and in the slices the survivors listed in `runs/repairs.rst`. Control mutant 102 of the tops (a slice's flush countdown in the distributor) is caught since commit 9942183 (20 of 20 in the CI dry run of that commit).
-- The final revision's notes (`doc/revision_final.rst`) still describe release-4's layouts. The base revision's notes are from repair-2.
+- Surviving mutants (the draws pass their bars): at the tops 5, 9, 20 and 30 of the all draw, and in the base slice 17, 23, 27 and 30 of the all draw and 94 and 108 of the control draw with the head commit's testbench (fn-2). Each has a stated reason why no port sequence reveals it, or why it shows only in test mode or from a power-up state (`runs/repairs.rst`); none is proved.
+- The final levels' function checks with the head commit's testbench (fn-2) had not ended at landing. The final top's coverage build ran past sign-off's 60-minute compile limit on the loaded machine, which counts as an error, and the final slice's draw was still running. In repair-3, with the testbench of commit 7d0c599, the final slice left 20, 26 and 30 of the all draw and 92, 94, 100 and 108 of the control draw, the mutants that the new parts catch or explain in the base slice.
 
 ## Documents
 
